@@ -1,0 +1,532 @@
+.. ============================================================================
+.. specification.rst : block specification of Gilleleje-SGE
+.. ============================================================================
+
+=====================================
+Gilleleje-SGE block specification
+=====================================
+
+1. Design
+=========
+
+Gilleleje-SGE is the sparse-matrix gather and merge engine of a graph analytics
+accelerator. It takes 16 streams of CSR nonzeros, each sorted by column, merges
+them into one sorted stream, issues one vector read for each distinct column,
+and multiplies every nonzero by the returned vector element. The products go
+to four row-accumulator outputs. The sustained rate is one nonzero per cycle
+of the 1.1 GHz core clock.
+
+The block is one flat partition (level and top module ``sge``) in ASAP7. It
+holds nine SRAM macros and about 48,000 standard cells. Its ports, registers
+and their behaviour are given in the interface specification (document
+"Gilleleje-SGE interface specification"). This document gives the
+organisation, the pipeline rules that fix the cycle timing, the memories, the
+floorplan and the clocking.
+
+The pipeline timing is frozen. The waiter store of each slice was planned as
+one 256x64 single-port macro. The memory release in use withdraws that shape,
+so each slice now holds two 128x64 single-port macros split by depth. Latency
+and rate are unchanged by that split, and the reference model, which keeps a
+single 256-entry store per slice, checks this cycle for cycle.
+
+1.1 Units
+---------
+
+The units are listed below in data-flow order. Each is one SystemVerilog
+module in its own file.
+
+=====================  =========  =====================================================
+Unit                   Count      Function
+=====================  =========  =====================================================
+``sge_stream_in``      16         Port FIFO of one stream, stop rule
+``sge_stream_stop``    1          Phase bound for the stop rule
+``sge_merge_node``     15         Two-input comparator node with a 2-entry output FIFO
+``sge_coalesce``       1          Opens and closes tags, deals waiters to the slices
+``sge_tag_pool``       1          Free tags, pending bits and slice masks
+``sge_response``       1          Two response ports, tag table read, walk dispatch
+``sge_slice``          SLICES     Waiter pool, appender, walker, multiplier
+``sge_waiter_store``   SLICES     Two 128x64 banks with the bank select
+``sge_bf16_mul``       SLICES     BF16 by BF16 product in FP32
+``sge_xbar``           1          SLICES x 4 crossbar with round-robin outputs
+``sge_out_fifo``       several    2-entry output FIFO whose head drives the pins
+``sge_ctrl``           1          AXI4-Lite slave and control registers
+=====================  =========  =====================================================
+
+SRAMs, clock gates and reset synchronizers sit behind the wrappers
+``sge_sram_sp_128x64``, ``sge_sram_1r1w_128x64``, ``sge_clock_gate`` and
+``sge_reset_sync``.
+
+1.2 Sizes
+---------
+
+The main sizes are given below. ``SLICES`` is the sizing parameter of the
+block. The requirements accept 3 or 4 slices, and the value is set in the
+package ``sge_pkg``.
+
+==========================  ======  ===============================================
+Size                        Value   Derivation
+==========================  ======  ===============================================
+Streams                     16      One per row fetcher
+Merge nodes                 15      8 + 4 + 2 + 1 in four levels
+Tags                        128     Outstanding vector reads
+Waiter slices (SLICES)      4       3 accepted, see section 3.6
+Waiters per slice           256     Two banks of 128 words
+Recycle queue               32      Section 3.6
+Walk queue per slice        4       Covers the 3-cycle credit loop with one spare
+Output FIFO depth           2       One beat a cycle with a registered count
+==========================  ======  ===============================================
+
+2. Streams and merge tree
+=========================
+
+2.1 Port FIFOs
+--------------
+
+Each stream writes an accepted beat straight into a 2-entry FIFO at the edge
+that accepts it, so the FIFO storage is the port register. ``st_ready`` is a
+register. It is loaded at every edge with the following condition, in which
+all terms are the values after that edge.
+
+* The stream's port is out of reset.
+* The FIFO holds at most one entry.
+* The stream may run (section 2.4).
+
+A stream that is popped every cycle keeps one entry and stays ready, so one
+beat a cycle passes each port. The same structure serves the two response
+ports.
+
+2.2 Merge nodes
+---------------
+
+A node sees the heads of its two input FIFOs (left and right). A leaf node
+takes streams ``2j`` (left) and ``2j+1`` (right). For the comparison a beat's
+key is ``{last, col}``, so an end-of-phase marker compares above every
+column. In each cycle a node acts as follows, and only when its output FIFO
+held fewer than two entries at the start of the cycle.
+
+#. Both heads present and both are markers: pop both and push one marker.
+#. Both heads present and the left key is less than or equal to the right
+   key: pop the left head and push it.
+#. Both heads present otherwise: pop the right head and push it.
+#. A head is missing: do nothing.
+
+Equal columns therefore pass left input first, an input that has delivered
+its marker lets the other input through alone, and the node emits its own
+marker after both. Because the push condition uses only the node's own count,
+``ready`` never crosses a level combinationally, and a FIFO that is popped
+every cycle is refilled every cycle.
+
+A beat accepted at a stream port in cycle ``t`` is in the stream FIFO after
+edge ``t+1`` and reaches the root's output FIFO after edge ``t+5`` when
+nothing stalls.
+
+The merging of sorted coordinate streams by a tree of two-input mergers, and
+the buffering between its levels, follow "La Superba: an optimization-granular
+analysis of sparse accelerators", sections III-C (high-radix merger and merge
+tree FIFOs) and V-C (array-based merger).
+
+2.3 Phases
+----------
+
+A phase is a run of nonzeros on every stream that ends with one marker beat
+per stream. A marker carries no nonzero, so an empty phase is a single marker.
+The root emits one marker per phase.
+
+2.4 Stopping the streams
+------------------------
+
+Each stream counts the markers it has accepted (``M``) and keeps a bit
+``open`` that is set by an accepted nonzero and cleared by an accepted marker.
+While the core's copy of ``CTRL.ENABLE`` is 1, a bound ``B`` is loaded at
+every edge with the largest ``M + open`` over all streams, taken after that
+edge. When ``ENABLE`` falls, ``B`` holds its value. A stream may run while
+``ENABLE`` is 1, or while its ``M`` is below ``B``.
+
+So when ``ENABLE`` falls, every stream stops after the marker of the newest
+phase that any stream has started, and a stream that has already passed that
+marker stops at once. All streams stop at one phase boundary, the phase
+completes, and the core drains. After reset ``M``, ``open`` and ``B`` are 0,
+so the streams stay stopped until software sets ``ENABLE``.
+
+In the RTL, ``M`` and ``B`` are 5-bit counters compared by signed difference.
+A stream can lead another by at most 11 markers (3 in its port FIFO and 2 in
+each of the four node FIFOs), so the difference never wraps.
+
+3. Tags, waiters and the pool
+=============================
+
+3.1 Coalescer
+-------------
+
+The coalescer consumes the root's output head ``H``. It holds at most one
+open tag, with its column, a mask of the slices that got waiters, and the
+head and tail index of each of those slices. A deal pointer names the slice
+that takes the next waiter. It advances by one, modulo ``SLICES``, after
+every waiter and carries on from tag to tag.
+
+Three conditions are used below. A *free tag* is present when the tag pool's
+next-tag register is valid. The *due slice is ready* when its ``accept``
+output is 1 and its ``free_low`` output is 0. There is *request room* when
+the vector request FIFO held fewer than two entries at the start of the
+cycle. In each cycle the coalescer takes the first case that applies.
+
+=========================================  ==============================================================
+Head and state                             Action
+=========================================  ==============================================================
+No head                                    None
+Marker, tag open, request room             Close the tag and pop the marker
+Marker, tag open, no request room          Wait
+Marker, no tag open                        Pop the marker
+Nonzero, same column, due slice free_low   Close the tag if there is request room, else wait. Keep ``H``
+Nonzero, same column, due slice ready      Append ``H`` to the open tag and pop it
+Nonzero, same column, otherwise            Wait
+Nonzero, new column, request room          Close the tag. If a free tag is present and the due slice is
+                                           ready, also open a new tag with ``H`` and pop it
+Nonzero, new column, no request room       Wait
+Nonzero, no tag open                       Open a new tag with ``H`` if a free tag is present and the due
+                                           slice is ready, else wait
+=========================================  ==============================================================
+
+Opening a tag takes the next-tag register, records the column and appends
+``H`` as the tag's first waiter, so no tag is ever empty. Appending a waiter
+to slice ``s`` deals it to the slice (section 3.5), sets mask bit ``s``, sets
+the slice's tail to the slice's ``prealloc`` output, and sets its head too
+when the mask bit was clear.
+
+Closing a tag writes its tag table word, sets the tag's pending bit and mask
+in the tag pool, and pushes the request ``(tag, column)`` into the vector
+request FIFO, all at the end of the closing cycle. A response can therefore
+only arrive after the word is written. A tag that closes because its due
+slice has fewer than two free entries leaves the rest of its column to a new
+tag, which opens when that slice has entries again. The root is held
+meanwhile.
+
+3.2 Tag pool
+------------
+
+The pool keeps a free bit, a pending bit and a ``SLICES``-bit mask for each
+of the 128 tags. The next-tag register is loaded at every edge at which it is
+empty or taken. It takes the lowest-numbered tag whose free bit was set at
+the start of the cycle, and that free bit is cleared at the same edge. After
+reset every tag is free, so tags are handed out 0, 1, 2 and so on.
+
+Each slice reports the end of its walk of a tag (``walk_done``). The slice's
+mask bit is cleared at the following edge, and when that leaves the mask
+empty the tag's free bit is set at the same edge. Several slices can end
+walks in one cycle, of the same tag or of different tags.
+
+The pending bit is set when the tag closes. It is tested and cleared in the
+arbitration cycle of a response (section 4.1). A duplicate or stale response
+therefore finds it clear.
+
+3.3 Tag table
+-------------
+
+The tag table is the 1R1W macro, one 64-bit word for each tag. For slice
+``s`` the head index is at bits ``[16s+7:16s]`` and the tail index at bits
+``[16s+15:16s+8]``. Slices outside the mask, and bits above the last slice,
+are written as zero. The word is written once, at close, and read once for
+each response that is issued.
+
+3.4 Waiter word
+---------------
+
+Each slice stores its waiters in a 256-word store. The word layout is given
+below. Bits ``[63:48]`` are written as zero. A chain join writes the next
+field and zeros elsewhere.
+
+===========  ==========  ===========================================
+Bits         Field       Meaning
+===========  ==========  ===========================================
+``[23:0]``   row         Row of the nonzero
+``[39:24]``  value       BF16 value of the nonzero
+``[47:40]``  next        Index of the next waiter of the same list
+===========  ==========  ===========================================
+
+3.5 Slots and the appender
+--------------------------
+
+A global phase bit ``ph`` is 0 in the first cycle after the core leaves
+reset and toggles every cycle. A store access whose address is sampled at the
+end of a cycle with ``ph`` = 0 is a walk slot, and one sampled at the end of
+a cycle with ``ph`` = 1 is an append slot. Each slice's store makes at most
+one access a cycle.
+
+The slice presents three registered outputs to the coalescer.
+
+* ``prealloc``, the index that the slice hands out next. After reset it is 0.
+* ``accept``, which is 1 when the append queue holds at most one entry and an
+  index can be allocated (section 3.6).
+* ``free_low``, which is 1 when the recycle queue, the unfilled entries and
+  the chain are all empty, so only ``prealloc`` is left.
+
+When a waiter ``(row, value)`` is dealt to the slice, the slice allocates an
+index ``n``, pushes ``{index = prealloc, next = n, row, value}`` into its
+2-entry append queue, and loads ``prealloc`` with ``n``, all at the end of
+that cycle. Every waiter is written once, with its successor already named,
+so a list is linked as it grows. The walker stops at the tail that the tag
+table gives, so the tail's next field is never read.
+
+In an append slot the slice takes the first of these that applies: a chain
+join that needs a write, the write of the append queue's head, a chain read.
+In a walk slot it takes a walk read, else a chain read.
+
+3.6 Free pool
+-------------
+
+Every index of a slice is, at any time, in exactly one of these places: the
+recycle queue, the unfilled range (at or above the fill pointer), the chain,
+the ``prealloc`` register, a list (written or queued waiter, not yet freed),
+or an open or pending suffix. After reset ``prealloc`` is 0, the fill pointer
+is 1, and the queue and chain are empty.
+
+An index is allocated from the first source that can give one.
+
+#. The recycle queue (32 entries, oldest first).
+#. The fill pointer, while it is below 256.
+#. The chain head, when the chain holds exactly one entry, or when the next
+   chain entry is already known from a chain read.
+
+The walker frees each entry that it reads, at the end of the cycle in which
+the read data returns. The index is pushed into the recycle queue if the
+queue held fewer than 32 entries at the start of that cycle and no suffix is
+open for the list being walked. Otherwise the index opens or extends the
+list's suffix. The suffix is a run of the list from its first index to the
+tail, still linked by its own next fields. When the tail is freed with a
+suffix open, a join is pending. While a join is pending the walker issues no
+read.
+
+The chain is a linked list of free entries with registers for its head, its
+tail, its length, and the head's successor with a valid bit. A join is made
+in one of three ways.
+
+* The chain is empty: the suffix becomes the chain at once, with no write.
+* The chain holds one entry and that entry is allocated in the same cycle:
+  the suffix becomes the chain, with no write.
+* Otherwise, in an append slot, the join writes the chain tail's next field
+  with the suffix's first index, and the chain tail becomes the suffix's
+  tail.
+
+A chain read is issued when the chain holds at least two entries, the head's
+successor is not known, and no chain read is in flight. Its data returns in
+the next cycle, and the successor is recorded at the end of that cycle.
+Allocating the chain head makes the successor the new head and clears the
+valid bit. So no chain entry is written before its read has returned, and
+the last entry is handed out without a read.
+
+With 3 slices and columns of 300 nonzeros, each slice takes 100 waiters and
+walks 100 entries in 300 cycles. The walker frees one entry every two cycles
+during a walk while the appender takes one every three, so a 32-entry queue
+absorbs the difference, and the chain reads that remain use idle walk slots.
+An 8-entry queue would send about 75 entries a column through the chain, and
+the chain reads would no longer fit in the append slots.
+
+3.7 Rate budget
+---------------
+
+The budget below is for one nonzero a cycle in steady state. Figures are
+accesses per slice per two cycles, against a capacity of one.
+
+===========================  =========  ============  ==========  ======================
+Operation                    Slot       SLICES = 4    SLICES = 3  Note
+===========================  =========  ============  ==========  ======================
+Waiter writes                Append     0.50          0.67
+List reads                   Walk       0.50          0.67
+Chain joins and chain reads  Either     Rare          Rare        Idle slots of both kinds
+Tag table reads (block)      Read port  At most 1 a cycle, one per response
+===========================  =========  ============  ==========  ======================
+
+4. Responses and products
+=========================
+
+4.1 Response arbitration
+------------------------
+
+The two response ports have port FIFOs as in section 2.1. A response beat
+accepted at edge 0 is at the head of its FIFO in cycle 0. In cycle 0 the
+response unit picks one head, the port named by a round-robin pointer if
+both are present. If the tag's pending bit is clear the response is dropped:
+it is popped, ``ERROR.STALE_RESPONSE`` is set and ``DROP_COUNT`` counts it.
+If the bit is set and every slice in the tag's mask has a walk-queue credit,
+the response is issued: it is popped, the pending bit is cleared, the credits
+are taken, and the tag table address is sampled at edge 1. Otherwise nothing
+happens in that cycle. The round-robin pointer moves to the other port after
+every pop.
+
+Each slice has four credits, one for each walk-queue entry. A slice returns a
+credit in the cycle in which it issues the tail read of a walk.
+
+In cycle 1 the tag table word returns, and at edge 2 each slice in the mask
+receives the walk-queue entry ``(tag, vector value, head, tail)``.
+
+4.2 Walker and product pipeline
+-------------------------------
+
+The walker works on the head of the walk queue. In a walk slot it issues a
+read when the queue is not empty, no join is pending, and the waiter register
+``W`` and the product register ``X`` together held at most one entry at the
+start of the cycle. The first read of an entry uses its head index, and later
+reads use the next-link register. The read of the tail pops the queue entry,
+returns the credit, and reports ``walk_done`` for the tag, all in the cycle
+whose end samples the tail's address.
+
+The read data returns in the next cycle (an append slot). It passes the bank
+select and loads the next-link register and ``W`` at the end of that cycle,
+in time for the following walk slot. So a slice follows one link every two
+cycles.
+
+``W`` moves to ``X`` when ``X`` is empty or granted by the crossbar. ``X``
+holds the row and the FP32 product of the waiter value and the vector value.
+
+4.3 Product format
+------------------
+
+The product of two BF16 numbers is given as FP32. It is exact whenever the
+exact result is a normal FP32 number, since the 8-bit significands give a
+16-bit product. The other cases are given below, in order.
+
+#. An input that is a NaN gives the quiet NaN 0x7FC00000.
+#. Infinity times zero gives 0x7FC00000.
+#. Infinity times a nonzero gives an infinity whose sign is the XOR of the
+   input signs.
+#. A zero or subnormal input (exponent field 0) gives a zero of that sign.
+#. A result of magnitude 2^128 or more gives an infinity of that sign.
+#. A result below 2^-126 in magnitude gives a zero of that sign.
+
+For example 0x7F00 times 0x4080 is 2^129 and gives 0x7F800000, and 0x0080
+times 0x3F00 is 2^-127 and gives 0x00000000.
+
+4.4 Crossbar
+------------
+
+The crossbar sends the product in a slice's ``X`` to output ``row[1:0]``.
+Each output has a round-robin pointer over the slices. In each cycle, if the
+output FIFO held fewer than two entries at the start of the cycle, the
+output grants the first requesting slice at or after its pointer, and the
+pointer moves to the slice after the one granted. The order of products
+between slices, and so at each output, is set by this rule, and the
+interface specification leaves it free.
+
+4.5 First-product latency
+-------------------------
+
+The first-product latency is counted from the edge that accepts the response
+beat. The edges below follow from the rules of sections 4.1 and 4.2.
+
+======  ================================================================
+Edge    Register loaded
+======  ================================================================
+1       Tag table address (arbitration in cycle 0)
+2       Walk-queue entry
+3 or 4  Store address, in the next walk slot
+4 or 5  Waiter register ``W``, after the bank select
+5 or 6  Product register ``X``
+6 or 7  Output FIFO head, which drives ``prod_*``
+======  ================================================================
+
+So the first product leaves 6 or 7 cycles after its response, within the
+limit of 8, and also when the block was quiet before it. The slice and
+crossbar clock gates open from the tag's mask in cycle 0 and from ``W``, so
+no wake-up adds a cycle.
+
+5. Memories
+===========
+
+The block uses nine macros. A build-time script makes the macro set from the
+installed kit less the withdrawn ``fakeram_256x64``, and nothing else in the
+platform changes.
+
+======================================  ===============  ========================  =====
+Logical memory                          Organisation     Macro                     Count
+======================================  ===============  ========================  =====
+Waiter store, bank 0 (indices 0-127)    128x64, 1 port   ``fakeram7_128x64``       4
+Waiter store, bank 1 (indices 128-255)  128x64, 1 port   ``fakeram7_128x64``       4
+Tag table                               128x64, 1R1W     ``fakeregfile_128x64``    1
+======================================  ===============  ========================  =====
+
+The bank select is index bit 7. Both banks get index bits ``[6:0]``, only the
+selected bank is enabled, and bit 7 is registered beside the access to drive
+the output mux in the read cycle. The path from ``rd_out`` through that mux
+to the next-link register is the measured path of the release. Its budget is
+the 909 ps period less 27 ps of uncertainty, against about 240 ps of macro
+access (218 ps in the typical-only view, derated by 10%) and about 100 ps of
+mux, wire and setup. The kit provides no behavioural model that fits either
+macro, so the project keeps its own.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The clocks are ``core_clk`` (909 ps) and ``ctl_clk`` (1818 ps). The control
+clock is divided from the core clock outside the block, and its rising edges
+are aligned with every other core edge at the ports. The two are timed as
+synchronous, and their trees are balanced to each other inside the block.
+Paths between them are ordinary synchronous paths of one core period.
+
+6.2 Resets
+----------
+
+Each reset port passes a synchronizer of three flip-flops in its own domain,
+and then acts as a synchronous reset. Stages 4 and 5 are delayed copies of
+stage 3. The domain's logic is in reset while stage 3 is low. The port
+handshake registers are in reset while stage 2 or stage 4 is low, so they
+enter reset one cycle before the logic and leave one cycle after it.
+
+In the control domain the AXI ready registers are also held low while any
+of the core domain's stages 1 to 5 is low. They are low from at least one
+control cycle before the core logic enters reset until at least one control
+cycle after it leaves, so no access reaches the core-domain registers while
+they are in reset.
+
+6.3 Modes
+---------
+
+The modes are ``func`` and ``scan_shift``. In ``scan_shift`` both clocks run
+at 100 MHz and ``scan_en`` is 1. There are 16 scan chains, 15 in
+``core_clk`` and one in ``ctl_clk``, none crossing a domain and none longer
+than 700 flip-flops. The clock gates' test enables are driven by
+``scan_en``.
+
+6.4 Clock gates
+---------------
+
+The gates near the root follow the data flow. Each stream's port FIFO has a
+gate beside the west edge, enabled from ``st_valid`` and ``st_ready`` at the
+pins. One gate covers the merge tree, enabled from its registered valids and
+occupancy. The coalescer, the response unit, each slice and the crossbar
+have one gate each. Each enable includes the domain's synchronized reset, so
+the gated registers see the reset. Synthesis adds fine gates for register
+enables.
+
+7. Floorplan
+============
+
+The outline is a rectangle of 1.6:1, long north to south, sized for 54%
+utilization of the first synthesis (about 105 x 168 um). The west edge takes
+the streams in order, stream 0 to the north, on M4 and M6. The merge tree
+fills the west half with the leaves at the west edge and the root near the
+centre. The coalescer and tag pool sit at the centre, and the tag table macro
+and the response unit north of them, under the north ports.
+
+The eight waiter banks stand in two back-to-back columns of four in the east
+half. The west column is R0 with its pins facing west to slices 0 and 1, and
+the east column is mirrored with its pins facing east to slices 2 and 3.
+Each slice's two banks are stacked, with its logic beside their pins. The
+crossbar and the product FIFOs are at the east edge. Macros have a 2 um
+halo, and M1 to M4 are blocked over them, so east-west signals cross the
+columns on M6 or go round their ends.
+
+Signals route on M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps
+and M8 and M9 straps, with the block's supply pins on M9.
+
+8. Verification
+===============
+
+The reference model is cycle-accurate for the frozen architecture, with one
+256-entry store per slice, and follows the rules above. It writes the port
+trace of the sustained workload, and the testbench checks the RTL against
+that trace cycle for cycle. Two Murphi models check the tag messages and the
+slice pipeline with its pool. The testbench plan and the figures that it
+prints are given in the interface specification.
