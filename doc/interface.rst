@@ -146,7 +146,8 @@ cycle in which the response was transferred, when its slices and output are
 not busy with other work.
 
 The product of two BF16 numbers is an FP32 number, exact whenever the exact
-result is a normal FP32 number. The other cases are given below, in order.
+result is a normal FP32 number. A subnormal input counts as a zero of its
+sign. The other cases are given below, in order.
 
 ======================================  =============================================
 Inputs or result                        Product
@@ -154,7 +155,7 @@ Inputs or result                        Product
 Either input a NaN                      0x7FC00000
 Infinity times zero                     0x7FC00000
 Infinity times nonzero                  Infinity, sign is the XOR of the input signs
-Zero or subnormal input                 Zero, sign is the XOR of the input signs
+Zero input                              Zero, sign is the XOR of the input signs
 Magnitude 2^128 or more                 Infinity of the product's sign
 Magnitude below 2^-126                  Zero of the product's sign
 ======================================  =============================================

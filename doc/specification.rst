@@ -350,8 +350,8 @@ it is popped, ``ERROR.STALE_RESPONSE`` is set and ``DROP_COUNT`` counts it.
 If the bit is set and every slice in the tag's mask has a walk-queue credit,
 the response is issued: it is popped, the pending bit is cleared, the credits
 are taken, and the tag table address is sampled at edge 1. Otherwise nothing
-happens in that cycle. The round-robin pointer moves to the other port after
-every pop.
+happens in that cycle, and the other port is not tried. The round-robin
+pointer starts at port 0 and moves to the other port after every pop.
 
 Each slice has four credits, one for each walk-queue entry. A slice returns a
 credit in the cycle in which it issues the tail read of a walk.
@@ -383,13 +383,14 @@ holds the row and the FP32 product of the waiter value and the vector value.
 
 The product of two BF16 numbers is given as FP32. It is exact whenever the
 exact result is a normal FP32 number, since the 8-bit significands give a
-16-bit product. The other cases are given below, in order.
+16-bit product. A subnormal input (exponent field 0) counts as a zero of its
+sign throughout. The other cases are given below, in order.
 
 #. An input that is a NaN gives the quiet NaN 0x7FC00000.
 #. Infinity times zero gives 0x7FC00000.
 #. Infinity times a nonzero gives an infinity whose sign is the XOR of the
    input signs.
-#. A zero or subnormal input (exponent field 0) gives a zero of that sign.
+#. A zero input gives a zero whose sign is the XOR of the input signs.
 #. A result of magnitude 2^128 or more gives an infinity of that sign.
 #. A result below 2^-126 in magnitude gives a zero of that sign.
 
@@ -400,7 +401,8 @@ times 0x3F00 is 2^-127 and gives 0x00000000.
 ------------
 
 The crossbar sends the product in a slice's ``X`` to output ``row[1:0]``.
-Each output has a round-robin pointer over the slices. In each cycle, if the
+Each output has a round-robin pointer over the slices, which starts at slice
+0. In each cycle, if the
 output FIFO held fewer than two entries at the start of the cycle, the
 output grants the first requesting slice at or after its pointer, and the
 pointer moves to the slice after the one granted. The order of products
