@@ -69,7 +69,7 @@ Size                        Value   Derivation
 Streams                     16      One per row fetcher
 Merge nodes                 15      8 + 4 + 2 + 1 in four levels
 Tags                        128     Outstanding vector reads
-Waiter slices (SLICES)      4       3 accepted, see section 3.6
+Waiter slices (SLICES)      4       3 accepted, but see section 3.6
 Waiters per slice           256     Two banks of 128 words
 Recycle queue               32      Section 3.6
 Walk queue per slice        4       Covers the 3-cycle credit loop with one spare
@@ -316,10 +316,24 @@ the last entry is handed out without a read.
 
 With 3 slices and columns of 300 nonzeros, each slice takes 100 waiters and
 walks 100 entries in 300 cycles. The walker frees one entry every two cycles
-during a walk while the appender takes one every three, so a 32-entry queue
-absorbs the difference, and the chain reads that remain use idle walk slots.
-An 8-entry queue would send about 75 entries a column through the chain, and
-the chain reads would no longer fit in the append slots.
+during a walk while the appender takes one every three, so the recycle queue
+fills, a suffix opens, and the rest of the walk goes to the chain. Each later
+allocation from the chain then costs a chain read. With 4 slices the idle
+append slots cover those reads. With 3 slices the walk slots are busy during
+the walk and only one append slot in three is idle, which is too few.
+
+The reference model gives these rates on the sustained workload, which mixes
+six columns of 260 to 320 nonzeros into short ones.
+
+=======  ==========================  =============================================
+SLICES   Nonzeros per 1000 cycles    Limit
+=======  ==========================  =============================================
+4        1000                        None
+3        980                         Chain reads (141 cycles) and free tags (38)
+=======  ==========================  =============================================
+
+The block is built with 4 slices. The 3-slice rate on long columns is an
+open item.
 
 3.7 Rate budget
 ---------------
