@@ -232,8 +232,10 @@ stopped until software sets it.
 
 A core reset alone keeps ``CTRL`` and clears everything in the core domain:
 beats, open and outstanding tags, waiters, products, status, errors and
-counters. During it, and for at least one control cycle before and after it,
-the AXI slave accepts no address or write data. The fetchers, the vector
+counters. The AXI slave accepts no address or write data from the control
+edge at or before the one at which the core logic enters reset until at least
+one control cycle after it leaves. An error clear written just before a core
+reset may be lost with the error bit that the reset clears anyway. The fetchers, the vector
 buffer and the row accumulators must be reset with the core, and the phase
 must be restarted from its beginning, since the block has forgotten which
 streams had ended their phase and which requests were outstanding.

@@ -440,8 +440,11 @@ Edge    Register loaded
 6 or 7  Output FIFO head, which drives ``prod_*``
 ======  ================================================================
 
-So the first product leaves 6 or 7 cycles after its response, within the
-limit of 8, and also when the block was quiet before it. The slice and
+So the first product's output head is loaded 6 or 7 edges after the edge
+that accepts its response. Counted as the testbench counts it, from the cycle
+in which the response transfers to the cycle in which the product transfers,
+that is 7 or 8 cycles, within the limit of 8, and also when the block was
+quiet before it. The slice and
 crossbar clock gates open from the tag's mask in cycle 0 and from ``W``, so
 no wake-up adds a cycle.
 
@@ -491,10 +494,13 @@ handshake registers are in reset while stage 2 or stage 4 is low, so they
 enter reset one cycle before the logic and leave one cycle after it.
 
 In the control domain the AXI ready registers are also held low while any
-of the core domain's stages 1 to 5 is low. They are low from at least one
-control cycle before the core logic enters reset until at least one control
-cycle after it leaves, so no access reaches the core-domain registers while
-they are in reset.
+of the core domain's stages 1 to 5 is low. Stage 1 falls two core cycles
+before stage 3, so the readies are low from the control edge at or before the
+one at which the core logic enters reset, until at least one control cycle
+after it leaves. No access is accepted while the core-domain registers are in
+reset. A write accepted in the control cycle just before a core reset may
+carry a command (an error clear) that is lost with the rest of the core
+state, which is the ordinary effect of a reset.
 
 6.3 Modes
 ---------

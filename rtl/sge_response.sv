@@ -1,0 +1,182 @@
+// ============================================================================
+// sge_response.sv : response ports, arbitration and walk dispatch
+// ============================================================================
+module sge_response
+  import sge_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst,
+  input  logic                         port_rst,
+  input  logic                         scan_en,
+
+  // Response ports
+  input  logic [1:0]                   pin_valid,
+  input  logic [2*TAG_BITS-1:0]        pin_tag,
+  input  logic [2*VALUE_BITS-1:0]      pin_value,
+  output logic [1:0]                   pin_ready,
+
+  // Tag pool
+  output logic [TAG_BITS-1:0]          lookup_tag,
+  input  logic                         lookup_pending,
+  input  logic [SLICES-1:0]            lookup_mask,
+  output logic                         clear_pending,
+  output logic [TAG_BITS-1:0]          clear_tag,
+
+  // Tag table read port
+  output logic                         table_read,
+  output logic [TAG_BITS-1:0]          table_read_addr,
+  input  logic [WORD_BITS-1:0]         table_read_data,
+
+  // Walk queues
+  output logic [SLICES-1:0]            walk_push,
+  output logic [TAG_BITS-1:0]          walk_tag,
+  output logic [VALUE_BITS-1:0]        walk_value,
+  output logic [SLICES*INDEX_BITS-1:0] walk_head,
+  output logic [SLICES*INDEX_BITS-1:0] walk_tail,
+  input  logic [SLICES-1:0]            walk_done,
+
+  output logic [SLICES-1:0]            slice_wake,
+  output logic                         drop,
+  output logic                         empty
+);
+
+  localparam int ENTRY_BITS  = TAG_BITS + VALUE_BITS;
+  localparam int FIELD_BITS  = 2 * INDEX_BITS;
+  localparam int CREDIT_BITS = 3;
+
+  logic                   gated_clk;
+  logic                   gate_enable;
+  logic [1:0]             push;
+  logic [1:0]             pop;
+  logic [1:0]             room_next;
+  logic [1:0]             unused_room;
+  logic [1:0]             head_valid;
+  logic [ENTRY_BITS-1:0]  head_entry [2];
+  logic                   pointer;
+  logic                   select;
+  logic                   any_head;
+  logic [ENTRY_BITS-1:0]  selected_entry;
+  logic [SLICES-1:0]      credit_present;
+  logic                   credits_ok;
+  logic                   issue;
+  logic                   dropped;
+  logic                   popped;
+  logic [CREDIT_BITS-1:0] credit [SLICES];
+  logic                   stage_valid;
+  logic [TAG_BITS-1:0]    stage_tag;
+  logic [VALUE_BITS-1:0]  stage_value;
+  logic [SLICES-1:0]      stage_mask;
+
+  // Clock gate
+  assign gate_enable = rst || (|push) || (|head_valid) || stage_valid || drop;
+
+  sge_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // Port FIFOs and readies
+  for (genvar p = 0; p < 2; p++) begin : gen_port
+    assign push[p] = pin_valid[p] && pin_ready[p];
+
+    sge_out_fifo #(
+      .WIDTH (ENTRY_BITS)
+    ) u_fifo (
+      .clk       (gated_clk),
+      .rst       (rst),
+      .push      (push[p]),
+      .push_data ({pin_tag[TAG_BITS*p +: TAG_BITS], pin_value[VALUE_BITS*p +: VALUE_BITS]}),
+      .room      (unused_room[p]),
+      .room_next (room_next[p]),
+      .valid     (head_valid[p]),
+      .data      (head_entry[p]),
+      .pop       (pop[p])
+    );
+
+    always_ff @(posedge clk) begin
+      pin_ready[p] <= !port_rst && room_next[p];
+    end
+  end
+
+  // Arbitration
+  assign any_head       = |head_valid;
+  assign select         = (&head_valid) ? pointer : head_valid[1];
+  assign selected_entry = select ? head_entry[1] : head_entry[0];
+  assign lookup_tag     = selected_entry[ENTRY_BITS-1 -: TAG_BITS];
+
+  for (genvar s = 0; s < SLICES; s++) begin : gen_credit_present
+    assign credit_present[s] = credit[s] != '0;
+  end
+
+  assign credits_ok = &(credit_present | ~lookup_mask);
+  assign issue      = any_head && lookup_pending && credits_ok;
+  assign dropped    = any_head && !lookup_pending;
+  assign popped     = issue || dropped;
+  assign pop[0]     = popped && !select;
+  assign pop[1]     = popped && select;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      pointer <= 1'b0;
+    end else if (popped) begin
+      pointer <= !select;
+    end
+  end
+
+  // Pending bit, table read and slice wake
+  assign clear_pending   = issue;
+  assign clear_tag       = lookup_tag;
+  assign table_read      = issue;
+  assign table_read_addr = lookup_tag;
+  assign slice_wake      = lookup_mask & {SLICES{issue}};
+
+  // Walk-queue credits
+  for (genvar s = 0; s < SLICES; s++) begin : gen_credit
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        credit[s] <= CREDIT_BITS'(WALK_DEPTH);
+      end else begin
+        credit[s] <= credit[s] - CREDIT_BITS'(issue && lookup_mask[s]) + CREDIT_BITS'(walk_done[s]);
+      end
+    end
+  end
+
+  // Table read stage
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+      drop        <= 1'b0;
+    end else begin
+      stage_valid <= issue;
+      drop        <= dropped;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (any_head) begin
+      stage_tag   <= lookup_tag;
+      stage_value <= selected_entry[VALUE_BITS-1:0];
+      stage_mask  <= lookup_mask;
+    end
+  end
+
+  // Walk-queue entries
+  assign walk_push  = stage_mask & {SLICES{stage_valid}};
+  assign walk_tag   = stage_tag;
+  assign walk_value = stage_value;
+
+  for (genvar s = 0; s < SLICES; s++) begin : gen_walk
+    assign walk_head[INDEX_BITS*s +: INDEX_BITS] = table_read_data[FIELD_BITS*s +: INDEX_BITS];
+    assign walk_tail[INDEX_BITS*s +: INDEX_BITS] = table_read_data[FIELD_BITS*s+INDEX_BITS +: INDEX_BITS];
+  end
+
+  if (SLICES * FIELD_BITS < WORD_BITS) begin : gen_unused_word
+    logic unused_word;
+    assign unused_word = ^table_read_data[WORD_BITS-1:SLICES*FIELD_BITS];
+  end
+
+  assign empty = !any_head && !stage_valid;
+
+endmodule

@@ -1,0 +1,131 @@
+// ============================================================================
+// sge_tag_pool.sv : free tags, pending bits and slice masks
+// ============================================================================
+module sge_tag_pool
+  import sge_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+
+  // Next tag to the coalescer
+  output logic                next_tag_valid,
+  output logic [6:0]          next_tag,
+  input  logic                take_tag,
+
+  // Close from the coalescer
+  input  logic                close_valid,
+  input  logic [6:0]          close_tag,
+  input  logic [SLICES-1:0]   close_mask,
+
+  // Response lookup and clear
+  input  logic [6:0]          lookup_tag,
+  output logic                lookup_pending,
+  output logic [SLICES-1:0]   lookup_mask,
+  input  logic                clear_pending,
+  input  logic [6:0]          clear_tag,
+
+  // Walk ends from the slices
+  input  logic [SLICES-1:0]   walk_done,
+  input  logic [SLICES*7-1:0] walk_done_tag,
+
+  // Status
+  output logic                all_free
+);
+
+  logic [TAGS-1:0]   free;
+  logic [TAGS-1:0]   pending;
+  logic [SLICES-1:0] mask [TAGS];
+  logic [SLICES-1:0] remaining [TAGS];
+  logic [TAGS-1:0]   freed;
+  logic [TAGS-1:0]   held;
+  logic [6:0]        lowest_tag;
+  logic              any_free;
+  logic              load;
+
+  // Lowest free tag, by a tree of pairwise choices
+  always_comb begin
+    logic [TAGS-1:0] group_any;
+    logic [6:0]      group_index [TAGS];
+    group_any = free;
+    for (int t = 0; t < TAGS; t++) begin
+      group_index[t] = '0;
+    end
+    for (int level = 0; level < TAG_BITS; level++) begin
+      for (int g = 0; g < (TAGS >> (level + 1)); g++) begin
+        group_index[g] = group_any[2*g] ? group_index[2*g] : (group_index[2*g+1] | 7'(1 << level));
+        group_any[g]   = group_any[2*g] || group_any[2*g+1];
+      end
+    end
+    lowest_tag = group_index[0];
+    any_free   = group_any[0];
+  end
+
+  // Next-tag register
+  assign load = !next_tag_valid || take_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_tag_valid <= 1'b0;
+    end else if (load) begin
+      next_tag_valid <= any_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      next_tag <= lowest_tag;
+    end
+  end
+
+  // Walk ends per tag
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      logic [SLICES-1:0] cleared;
+      for (int s = 0; s < SLICES; s++) begin
+        cleared[s] = walk_done[s] && (walk_done_tag[7*s+:7] == 7'(t));
+      end
+      remaining[t] = mask[t] & ~cleared;
+      freed[t]     = (|(mask[t] & cleared)) && (remaining[t] == '0);
+    end
+  end
+
+  // Masks, pending and free bits
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TAGS; t++) begin
+      if (rst) begin
+        free[t]    <= 1'b1;
+        pending[t] <= 1'b0;
+        mask[t]    <= '0;
+      end else begin
+        if (close_valid && close_tag == 7'(t)) begin
+          pending[t] <= 1'b1;
+          mask[t]    <= close_mask;
+        end else begin
+          if (clear_pending && clear_tag == 7'(t)) begin
+            pending[t] <= 1'b0;
+          end
+          mask[t] <= remaining[t];
+        end
+        if (freed[t]) begin
+          free[t] <= 1'b1;
+        end else if (load && lowest_tag == 7'(t)) begin
+          free[t] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Response lookup
+  assign lookup_pending = pending[lookup_tag];
+  assign lookup_mask    = mask[lookup_tag];
+
+  // Every tag free or waiting in the next-tag register
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      held[t] = next_tag_valid && next_tag == 7'(t);
+    end
+  end
+
+  assign all_free = &(free | held);
+
+endmodule
