@@ -23,24 +23,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "ctl_clk", "period_ns": 1.818, "target_ns": 1.818}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ctl_clk",
+      "period_ns": 1.818,
+      "target_ns": 1.818
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ctl_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sge_tb",
-    "files": ["tb/sge_tb.sv"],
+    "files": [
+      "tb/sge_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/workload"],
+    "data": [
+      "tests/cases/workload"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random",
+      "+test=reset",
+      "+test=response",
+      "+test=pool",
+      "+test=phase",
+      "+test=axi",
+      "+test=product",
+      "+test=firstbeat"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/sge_model.py",
-  "macros": ["fakeram7_128x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/sge.sdc"]},
-  "goal": {"figure": "bench_sustained_nz_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/sge.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_nz_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -193,10 +193,12 @@ to slice ``s`` deals it to the slice (section 3.5), sets mask bit ``s``, sets
 the slice's tail to the slice's ``prealloc`` output, and sets its head too
 when the mask bit was clear.
 
-Closing a tag writes its tag table word, sets the tag's pending bit and mask
-in the tag pool, and pushes the request ``(tag, column)`` into the vector
-request FIFO, all at the end of the closing cycle. A response can therefore
-only arrive after the word is written. A tag that closes because its due
+Closing a tag writes its tag table word, sets the tag's mask in the tag
+pool, and pushes the request ``(tag, column)`` into the vector request FIFO,
+all at the end of the closing cycle. The tag's pending bit is set at the end
+of the cycle in which the request transfers at the port. A response can
+therefore only find the tag pending after the word is written and the request
+has been sent. A tag that closes because its due
 slice has fewer than two free entries leaves the rest of its column to a new
 tag, which opens when that slice has entries again. The root is held
 meanwhile.
@@ -215,9 +217,10 @@ mask bit is cleared at the following edge, and when that leaves the mask
 empty the tag's free bit is set at the same edge. Several slices can end
 walks in one cycle, of the same tag or of different tags.
 
-The pending bit is set when the tag closes. It is tested and cleared in the
-arbitration cycle of a response (section 4.1). A duplicate or stale response
-therefore finds it clear.
+The pending bit is set when the request transfers on ``vreq_*``. It is
+tested and cleared in the arbitration cycle of a response (section 4.1). A
+duplicate or stale response, or one whose request is still waiting in the
+request FIFO, therefore finds it clear.
 
 3.3 Tag table
 -------------

@@ -183,7 +183,7 @@ class TagPool:
     def in_use(self):
         return TAGS - sum(self.free) - (self.next_tag is not None)
 
-    def commit(self, taken, closed, issued, walk_done):
+    def commit(self, taken, closed, sent, issued, walk_done):
         if taken is not None:
             assert taken == self.next_tag
 
@@ -205,12 +205,14 @@ class TagPool:
             if self.mask[tag] == 0:
                 self.free[tag] = True
 
-        # Close and issue
+        # Close, request transfer and issue
         if closed is not None:
             tag, mask = closed
             assert not self.free[tag] and not self.pending[tag] and self.mask[tag] == 0
-            self.pending[tag] = True
             self.mask[tag] = mask
+        if sent is not None:
+            assert not self.pending[sent] and self.mask[sent] != 0
+            self.pending[sent] = True
         if issued is not None:
             assert self.pending[issued]
             self.pending[issued] = False
@@ -741,9 +743,11 @@ class Block:
             if ready and fifo.head() is not None:
                 fifo.popping = True
                 self.product_count += 1
+        sent = None
         if request_ready and self.requests.head() is not None:
             self.requests.popping = True
             self.request_count += 1
+            sent = self.requests.head().tag
 
         # Slices
         walk_done = []
@@ -774,7 +778,7 @@ class Block:
             self.response.table[tag] = word
             closed = (tag, mask)
         issued = self.response.issue[0] if self.response.issue is not None else None
-        self.pool.commit(coalescer.taken, closed, issued, walk_done)
+        self.pool.commit(coalescer.taken, closed, sent, issued, walk_done)
         self.tags_peak = max(self.tags_peak, self.pool.in_use())
 
         # Stop rule

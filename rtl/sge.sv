@@ -239,22 +239,24 @@ module sge
   );
 
   sge_tag_pool u_tag_pool (
-    .clk            (core_clk),
-    .rst            (core_rst),
-    .next_tag_valid (next_tag_valid),
-    .next_tag       (next_tag),
-    .take_tag       (take_tag),
-    .close_valid    (close_valid),
-    .close_tag      (close_tag),
-    .close_mask     (close_mask),
-    .lookup_tag     (lookup_tag),
-    .lookup_pending (lookup_pending),
-    .lookup_mask    (lookup_mask),
-    .clear_pending  (clear_pending),
-    .clear_tag      (clear_tag),
-    .walk_done      (walk_done),
-    .walk_done_tag  (walk_done_tag),
-    .all_free       (all_free)
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .next_tag_valid   (next_tag_valid),
+    .next_tag         (next_tag),
+    .take_tag         (take_tag),
+    .close_valid      (close_valid),
+    .close_tag        (close_tag),
+    .close_mask       (close_mask),
+    .request_sent     (request_transfer),
+    .request_sent_tag (vreq_tag),
+    .lookup_tag       (lookup_tag),
+    .lookup_pending   (lookup_pending),
+    .lookup_mask      (lookup_mask),
+    .clear_pending    (clear_pending),
+    .clear_tag        (clear_tag),
+    .walk_done        (walk_done),
+    .walk_done_tag    (walk_done_tag),
+    .all_free         (all_free)
   );
 
   sge_sram_1r1w_128x64 u_tag_table (

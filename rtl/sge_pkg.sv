@@ -9,7 +9,6 @@ package sge_pkg;
   localparam int OUTPUTS       = 4;
   localparam int TAGS          = 128;
   localparam int TAG_BITS      = 7;
-  localparam int WAITERS       = 256;
   localparam int INDEX_BITS    = 8;
   localparam int RECYCLE_DEPTH = 32;
   localparam int WALK_DEPTH    = 4;

@@ -17,6 +17,10 @@ module sge_tag_pool
   input  logic [6:0]          close_tag,
   input  logic [SLICES-1:0]   close_mask,
 
+  // Request transfer at the port
+  input  logic                request_sent,
+  input  logic [6:0]          request_sent_tag,
+
   // Response lookup and clear
   input  logic [6:0]          lookup_tag,
   output logic                lookup_pending,
@@ -97,13 +101,14 @@ module sge_tag_pool
         pending[t] <= 1'b0;
         mask[t]    <= '0;
       end else begin
-        if (close_valid && close_tag == 7'(t)) begin
+        if (request_sent && request_sent_tag == 7'(t)) begin
           pending[t] <= 1'b1;
-          mask[t]    <= close_mask;
+        end else if (clear_pending && clear_tag == 7'(t)) begin
+          pending[t] <= 1'b0;
+        end
+        if (close_valid && close_tag == 7'(t)) begin
+          mask[t] <= close_mask;
         end else begin
-          if (clear_pending && clear_tag == 7'(t)) begin
-            pending[t] <= 1'b0;
-          end
           mask[t] <= remaining[t];
         end
         if (freed[t]) begin
