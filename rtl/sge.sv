@@ -59,7 +59,6 @@ module sge
   output logic [1:0]    s_axi_rresp
 );
 
-  localparam int MARKER_BITS = 5;
 
   // ==========================================================================
   // Resets and slot phase
@@ -110,8 +109,8 @@ module sge
   beat_t                          stream_head [STREAMS];
   logic [STREAMS-1:0]             stream_pop;
   logic [STREAMS-1:0]             stream_empty;
-  logic [STREAMS*MARKER_BITS-1:0] marker_count_next;
-  logic [STREAMS-1:0]             open_next;
+  logic [STREAMS-1:0]             beat_taken;
+  logic [STREAMS-1:0]             stream_marker;
   logic [STREAMS-1:0]             run_next;
   logic                           ctrl_enable;
   logic                           en_q;
@@ -133,8 +132,8 @@ module sge
       .pin_row           (st_row[ROW_BITS*i +: ROW_BITS]),
       .pin_value         (st_value[VALUE_BITS*i +: VALUE_BITS]),
       .pin_ready         (st_ready[i]),
-      .marker_count_next (marker_count_next[MARKER_BITS*i +: MARKER_BITS]),
-      .open_next         (open_next[i]),
+      .beat_taken        (beat_taken[i]),
+      .marker_taken      (stream_marker[i]),
       .run_next          (run_next[i]),
       .head_valid        (stream_valid[i]),
       .head              (stream_head[i]),
@@ -147,8 +146,8 @@ module sge
     .clk               (core_clk),
     .rst               (core_rst),
     .ctrl_enable       (ctrl_enable),
-    .marker_count_next (marker_count_next),
-    .open_next         (open_next),
+    .beat_taken        (beat_taken),
+    .marker_taken      (stream_marker),
     .run_next          (run_next),
     .en_q              (en_q),
     .stopped           (stopped)

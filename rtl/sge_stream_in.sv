@@ -18,8 +18,8 @@ module sge_stream_in
   output logic        pin_ready,
 
   // Stop rule
-  output logic [4:0]  marker_count_next,
-  output logic        open_next,
+  output logic        beat_taken,
+  output logic        marker_taken,
   input  logic        run_next,
 
   // Head for the leaf node
@@ -34,8 +34,6 @@ module sge_stream_in
   logic       gated_clk;
   logic       room_next;
   logic       room_unused;
-  logic [4:0] marker_count;
-  logic       open;
   beat_t      pin_beat;
 
   assign accept = pin_valid && pin_ready;
@@ -72,23 +70,9 @@ module sge_stream_in
 
   assign empty = !head_valid;
 
-  // Marker count and open bit
-  always_comb begin
-    marker_count_next = marker_count;
-    open_next         = open;
-    if (rst) begin
-      marker_count_next = '0;
-      open_next         = 1'b0;
-    end else if (accept) begin
-      marker_count_next = marker_count + {4'd0, pin_last};
-      open_next         = !pin_last;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    marker_count <= marker_count_next;
-    open         <= open_next;
-  end
+  // Beats for the stop rule
+  assign beat_taken   = accept;
+  assign marker_taken = accept && pin_last;
 
   // Ready
   always_ff @(posedge clk) begin

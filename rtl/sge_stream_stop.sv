@@ -7,59 +7,53 @@ module sge_stream_stop
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 ctrl_enable,
-  input  logic [STREAMS*5-1:0] marker_count_next,
-  input  logic [STREAMS-1:0]   open_next,
+  input  logic [STREAMS-1:0]   beat_taken,
+  input  logic [STREAMS-1:0]   marker_taken,
   output logic [STREAMS-1:0]   run_next,
   output logic                 en_q,
   output logic                 stopped
 );
 
-  // The bound always equals the largest M + open, so it rises by one exactly
-  // when a stream with M at the bound accepts a beat. Such a stream is never
-  // open and runs only while en_q is set. A local copy of M lets the rise be
-  // found from registered counts, which keeps the st_valid paths short.
+  // The bound always equals the largest M + open. A stream whose M equals
+  // the bound is therefore never open, and the bound rises by one exactly
+  // when such a stream takes any beat. Everything that compares counts is
+  // worked out from registers, so a pin reaches run_next only through the
+  // rise (a 16-input OR) and one mux.
   logic [4:0]         marker_count [STREAMS];
   logic [4:0]         bound;
-  logic [STREAMS-1:0] marker_taken;
-  logic [STREAMS-1:0] level_rise;
-  logic               bound_rise;
+  logic [STREAMS-1:0] at_bound;
+  logic [STREAMS-1:0] behind_same;
+  logic [STREAMS-1:0] behind_after_marker;
+  logic [STREAMS-1:0] behind_after_rise;
   logic [STREAMS-1:0] behind;
-  logic               at_bound;
+  logic               bound_rise;
 
-  // Accepts seen through the next counts
-  always_comb begin
-    for (int i = 0; i < STREAMS; i++) begin
-      marker_taken[i] = marker_count_next[5*i] ^ marker_count[i][0];
-      level_rise[i]   = (marker_count[i] == bound) && (marker_taken[i] || open_next[i]);
-    end
-  end
-
-  assign bound_rise = |level_rise;
-
-  // Signed distance to the bound after the edge
+  // Distances to the bound from registered counts
   always_comb begin
     logic signed [4:0] lag;
     for (int i = 0; i < STREAMS; i++) begin
-      lag = marker_count[i] - bound;
+      lag                    = marker_count[i] - bound;
+      at_bound[i]            = lag == 5'sd0;
+      behind_same[i]         = lag < 5'sd0;
+      behind_after_marker[i] = lag < -5'sd1;
+      behind_after_rise[i]   = lag < 5'sd1;
+    end
+  end
+
+  assign bound_rise = |(at_bound & beat_taken);
+
+  // M_next < B_next for each case of this cycle's marker and rise
+  always_comb begin
+    for (int i = 0; i < STREAMS; i++) begin
       case ({marker_taken[i], bound_rise})
-        2'b01:   behind[i] = lag < 5'sd1;
-        2'b10:   behind[i] = lag < -5'sd1;
-        default: behind[i] = lag < 5'sd0;
+        2'b01:   behind[i] = behind_after_rise[i];
+        2'b10:   behind[i] = behind_after_marker[i];
+        default: behind[i] = behind_same[i];
       endcase
     end
   end
 
   assign run_next = rst ? '0 : ({STREAMS{ctrl_enable}} | behind);
-
-  // Every stream at the bound, from registered counts
-  always_comb begin
-    at_bound = 1'b1;
-    for (int i = 0; i < STREAMS; i++) begin
-      if (marker_count[i] != bound) begin
-        at_bound = 1'b0;
-      end
-    end
-  end
 
   // Registers
   always_ff @(posedge clk) begin
@@ -70,13 +64,17 @@ module sge_stream_stop
     end else begin
       en_q    <= ctrl_enable;
       bound   <= bound + {4'd0, bound_rise};
-      stopped <= !en_q && at_bound;
+      stopped <= !en_q && (&at_bound);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < STREAMS; i++) begin
-      marker_count[i] <= marker_count_next[5*i+:5];
+      if (rst) begin
+        marker_count[i] <= '0;
+      end else begin
+        marker_count[i] <= marker_count[i] + {4'd0, marker_taken[i]};
+      end
     end
   end
 
