@@ -14,7 +14,9 @@ through it: budgets at the boundaries and corners, pin counts against the
 floorplan, the clock and power plans, and the block's own hazards. Each
 finding below gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it. Findings 13 to 16 come from
-a second reading of the plan, after the first fixes.
+a second reading of the plan, after the first fixes. Findings 17 and 18 are
+counterexamples of the Murphi models, found after the RTL was written, and
+their fixes changed the architecture as described.
 
 2. Findings
 ===========
@@ -38,8 +40,9 @@ run of ``make model``.
        whose entries were reused, and its mask clear frees the next use of
        tag 9 early.
      - Serious
-     - A pending bit per tag, set at close and tested and cleared in the
-       arbitration cycle. The mask only governs freeing.
+     - A pending bit per tag, set when the request transfers and tested and
+       cleared as the response enters its port (see 17). The mask only
+       governs freeing.
      - ``bench:responses`` (duplicate, stale and open-tag responses),
        ``murphi:sge_tags``
    * - 2
@@ -155,3 +158,23 @@ run of ``make model``.
        cycle before a core reset reaches the core until one control cycle
        after it leaves.
      - ``bench:resets`` (AXI during core reset)
+   * - 17
+     - A duplicate response for tag 0 waits in port 1 while port 0's head
+       lacks walk credits. Tag 0 is walked, freed, reused and requested
+       again, and only then is the duplicate arbitrated. It finds the
+       pending bit set and is taken as the answer to the new request, so
+       the products are wrong and the real answer is dropped.
+     - Serious
+     - The pending bit is tested and cleared when a response enters its port
+       FIFO, and a stale flag travels with it. A tag cannot be freed while
+       its answer waits in a FIFO.
+     - ``murphi:sge_tags`` (stale responses at any time), ``bench:responses``
+   * - 18
+     - A waiter is dealt and its tag closes in the next cycle. Chain joins
+       take the following append slots ahead of the append queue, and the
+       walker reads the waiter before it is written.
+     - Serious
+     - A queued waiter takes the append slot ahead of a join, as the plan
+       had it, so each waiter is written within two append slots of its
+       deal. A response must come after its request's transfer cycle.
+     - ``murphi:sge_slice``, reference model assertion on the workload

@@ -125,7 +125,8 @@ nonzeros than the waiter pool can hold.
 
 Each request carries a tag (0 to 127) and a column. Every request must be
 answered by exactly one response with the same tag and the BF16 element of
-that column, on either response port, in any order and after any delay. A
+that column, on either response port, in any order and after any delay,
+but not in the cycle in which the request transfers or earlier. A
 tag is not reused until its response has been taken and walked.
 
 A response whose tag has no outstanding request is dropped. It produces no

@@ -270,9 +270,12 @@ that cycle. Every waiter is written once, with its successor already named,
 so a list is linked as it grows. The walker stops at the tail that the tag
 table gives, so the tail's next field is never read.
 
-In an append slot the slice takes the first of these that applies: a chain
-join that needs a write, the write of the append queue's head, a chain read.
-In a walk slot it takes a walk read, else a chain read.
+In an append slot the slice takes the first of these that applies: the
+write of the append queue's head, a chain join that needs a write, a chain
+read. In a walk slot it takes a walk read, else a chain read. Because a
+queued waiter goes first, each waiter is written within two append slots of
+its deal, and its walk cannot start earlier than the fifth edge after the
+closing edge of its tag, so no waiter is read before it is written.
 
 3.6 Free pool
 -------------

@@ -183,7 +183,7 @@ class TagPool:
     def in_use(self):
         return TAGS - sum(self.free) - (self.next_tag is not None)
 
-    def commit(self, taken, closed, sent, issued, walk_done):
+    def commit(self, taken, closed, sent, cleared, walk_done):
         if taken is not None:
             assert taken == self.next_tag
 
@@ -205,7 +205,7 @@ class TagPool:
             if self.mask[tag] == 0:
                 self.free[tag] = True
 
-        # Close, request transfer and issue
+        # Close, request transfer and response entry
         if closed is not None:
             tag, mask = closed
             assert not self.free[tag] and not self.pending[tag] and self.mask[tag] == 0
@@ -213,9 +213,9 @@ class TagPool:
         if sent is not None:
             assert not self.pending[sent] and self.mask[sent] != 0
             self.pending[sent] = True
-        if issued is not None:
-            assert self.pending[issued]
-            self.pending[issued] = False
+        for tag in cleared:
+            if tag != sent:
+                self.pending[tag] = False
 
 
 # ----------------------------------------------------------------------------
@@ -317,10 +317,16 @@ class ResponseUnit:
         self.drop_count = 0
 
     def decide(self, responses, pool):
-        # Port FIFOs
+        # Port FIFOs, with the pending test and clear at entry
+        self.cleared = []
         for port, fifo in enumerate(self.ports):
             beat = responses[port]
-            fifo.pushing = beat if beat is not None and self.ready[port] else None
+            fifo.pushing = None
+            if beat is None or not self.ready[port]:
+                continue
+            stale = not pool.pending[beat.tag] or beat.tag in self.cleared
+            fifo.pushing = (beat, stale)
+            self.cleared.append(beat.tag)
 
         # Table word to walk entries
         self.dispatch = []
@@ -346,9 +352,9 @@ class ResponseUnit:
         else:
             return
 
-        response = heads[chosen]
+        response, stale = heads[chosen]
         mask = pool.mask[response.tag]
-        if not pool.pending[response.tag]:
+        if stale:
             self.drop_count += 1
         elif all(self.credits[number] > 0 for number in range(self.slice_count) if mask >> number & 1):
             self.issue = (response.tag, response.value, mask)
@@ -503,10 +509,10 @@ class Slice:
         chain_read = (chain_length >= 2 and not successor_known
                       and not (returned is not None and returned.kind == "chain"))
         walk_read = (phase == WALK_SLOT and self.walk_queue and not join_pending and held <= 1)
-        if phase == APPEND_SLOT and join_write:
-            self.write_join()
-        elif phase == APPEND_SLOT and queued:
+        if phase == APPEND_SLOT and queued:
             self.write_waiter()
+        elif phase == APPEND_SLOT and join_write:
+            self.write_join()
         elif walk_read:
             walk_done, credit = self.read_waiter()
         elif chain_read:
@@ -777,8 +783,7 @@ class Block:
             tag, column, mask, word = coalescer.closed
             self.response.table[tag] = word
             closed = (tag, mask)
-        issued = self.response.issue[0] if self.response.issue is not None else None
-        self.pool.commit(coalescer.taken, closed, sent, issued, walk_done)
+        self.pool.commit(coalescer.taken, closed, sent, self.response.cleared, walk_done)
         self.tags_peak = max(self.tags_peak, self.pool.in_use())
 
         # Stop rule

@@ -198,10 +198,10 @@ module sge
   logic                         nz_taken;
   logic                         marker_taken;
   logic [TAG_BITS-1:0]          lookup_tag;
-  logic                         lookup_pending;
+  logic [2*TAG_BITS-1:0]        entry_tag;
+  logic [1:0]                   entry_pending;
   logic [SLICES-1:0]            lookup_mask;
-  logic                         clear_pending;
-  logic [TAG_BITS-1:0]          clear_tag;
+  logic [1:0]                   entry_clear;
   logic [SLICES-1:0]            walk_done;
   logic [SLICES*TAG_BITS-1:0]   walk_done_tag;
   logic                         all_free;
@@ -249,10 +249,10 @@ module sge
     .request_sent     (request_transfer),
     .request_sent_tag (vreq_tag),
     .lookup_tag       (lookup_tag),
-    .lookup_pending   (lookup_pending),
+    .entry_tag        (entry_tag),
+    .entry_pending    (entry_pending),
+    .entry_clear      (entry_clear),
     .lookup_mask      (lookup_mask),
-    .clear_pending    (clear_pending),
-    .clear_tag        (clear_tag),
     .walk_done        (walk_done),
     .walk_done_tag    (walk_done_tag),
     .all_free         (all_free)
@@ -315,10 +315,10 @@ module sge
     .pin_value       (vrsp_value),
     .pin_ready       (vrsp_ready),
     .lookup_tag      (lookup_tag),
-    .lookup_pending  (lookup_pending),
+    .entry_tag       (entry_tag),
+    .entry_pending   (entry_pending),
+    .entry_clear     (entry_clear),
     .lookup_mask     (lookup_mask),
-    .clear_pending   (clear_pending),
-    .clear_tag       (clear_tag),
     .table_read      (table_read),
     .table_read_addr (table_read_addr),
     .table_read_data (table_read_data),

@@ -16,11 +16,11 @@ module sge_response
   output logic [1:0]                   pin_ready,
 
   // Tag pool
+  output logic [2*TAG_BITS-1:0]        entry_tag,
+  input  logic [1:0]                   entry_pending,
+  output logic [1:0]                   entry_clear,
   output logic [TAG_BITS-1:0]          lookup_tag,
-  input  logic                         lookup_pending,
   input  logic [SLICES-1:0]            lookup_mask,
-  output logic                         clear_pending,
-  output logic [TAG_BITS-1:0]          clear_tag,
 
   // Tag table read port
   output logic                         table_read,
@@ -40,13 +40,14 @@ module sge_response
   output logic                         empty
 );
 
-  localparam int ENTRY_BITS  = TAG_BITS + VALUE_BITS;
+  localparam int ENTRY_BITS  = 1 + TAG_BITS + VALUE_BITS;
   localparam int FIELD_BITS  = 2 * INDEX_BITS;
   localparam int CREDIT_BITS = 3;
 
   logic                   gated_clk;
   logic                   gate_enable;
   logic [1:0]             push;
+  logic [1:0]             stale;
   logic [1:0]             pop;
   logic [1:0]             room_next;
   logic [1:0]             unused_room;
@@ -56,6 +57,7 @@ module sge_response
   logic                   select;
   logic                   any_head;
   logic [ENTRY_BITS-1:0]  selected_entry;
+  logic                   selected_stale;
   logic [SLICES-1:0]      credit_present;
   logic                   credits_ok;
   logic                   issue;
@@ -77,6 +79,17 @@ module sge_response
     .gated_clk   (gated_clk)
   );
 
+  // Pending test at entry
+  //
+  // A response whose tag is not pending when it enters is marked stale, and
+  // an accepted response clears the pending bit at once. Testing only at
+  // arbitration would let a duplicate that waits behind a blocked head be
+  // taken as the answer to the tag's next request.
+  assign entry_tag   = pin_tag;
+  assign entry_clear = push;
+  assign stale[0]    = !entry_pending[0];
+  assign stale[1]    = !entry_pending[1] || (push[0] && pin_tag[TAG_BITS-1:0] == pin_tag[2*TAG_BITS-1:TAG_BITS]);
+
   // Port FIFOs and readies
   for (genvar p = 0; p < 2; p++) begin : gen_port
     assign push[p] = pin_valid[p] && pin_ready[p];
@@ -87,7 +100,7 @@ module sge_response
       .clk       (gated_clk),
       .rst       (rst),
       .push      (push[p]),
-      .push_data ({pin_tag[TAG_BITS*p +: TAG_BITS], pin_value[VALUE_BITS*p +: VALUE_BITS]}),
+      .push_data ({stale[p], pin_tag[TAG_BITS*p +: TAG_BITS], pin_value[VALUE_BITS*p +: VALUE_BITS]}),
       .room      (unused_room[p]),
       .room_next (room_next[p]),
       .valid     (head_valid[p]),
@@ -104,15 +117,16 @@ module sge_response
   assign any_head       = |head_valid;
   assign select         = (&head_valid) ? pointer : head_valid[1];
   assign selected_entry = select ? head_entry[1] : head_entry[0];
-  assign lookup_tag     = selected_entry[ENTRY_BITS-1 -: TAG_BITS];
+  assign selected_stale = selected_entry[ENTRY_BITS-1];
+  assign lookup_tag     = selected_entry[ENTRY_BITS-2 -: TAG_BITS];
 
   for (genvar s = 0; s < SLICES; s++) begin : gen_credit_present
     assign credit_present[s] = credit[s] != '0;
   end
 
   assign credits_ok = &(credit_present | ~lookup_mask);
-  assign issue      = any_head && lookup_pending && credits_ok;
-  assign dropped    = any_head && !lookup_pending;
+  assign issue      = any_head && !selected_stale && credits_ok;
+  assign dropped    = any_head && selected_stale;
   assign popped     = issue || dropped;
   assign pop[0]     = popped && !select;
   assign pop[1]     = popped && select;
@@ -125,9 +139,7 @@ module sge_response
     end
   end
 
-  // Pending bit, table read and slice wake
-  assign clear_pending   = issue;
-  assign clear_tag       = lookup_tag;
+  // Table read and slice wake
   assign table_read      = issue;
   assign table_read_addr = lookup_tag;
   assign slice_wake      = lookup_mask & {SLICES{issue}};

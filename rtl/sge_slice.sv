@@ -245,10 +245,12 @@ module sge_slice
 
   // Join without a write onto an empty chain, or onto its last entry as it is taken
   assign join_direct = join_pending && (chain_length == 8'd0 || (chain_length == 8'd1 && take_chain));
-  assign join_write  = join_pending && append_slot && !join_direct;
+  assign join_write  = join_pending && append_slot && !append_valid && !join_direct;
 
+  // A queued waiter takes the append slot ahead of a join, so every waiter is
+  // written within two append slots of its deal, long before its walk can start
   assign append_ready = append_slot && append_valid;
-  assign append_write = append_ready && !join_write;
+  assign append_write = append_ready;
 
   assign chain_wanted = chain_length > 8'd1 && !successor_valid && !chain_in_flight;
   assign chain_read   = chain_wanted && !walk_read && !join_write && !append_ready;

@@ -21,12 +21,14 @@ module sge_tag_pool
   input  logic                request_sent,
   input  logic [6:0]          request_sent_tag,
 
-  // Response lookup and clear
+  // Pending test and clear as responses enter their ports
+  input  logic [13:0]         entry_tag,
+  output logic [1:0]          entry_pending,
+  input  logic [1:0]          entry_clear,
+
+  // Mask lookup for arbitration
   input  logic [6:0]          lookup_tag,
-  output logic                lookup_pending,
   output logic [SLICES-1:0]   lookup_mask,
-  input  logic                clear_pending,
-  input  logic [6:0]          clear_tag,
 
   // Walk ends from the slices
   input  logic [SLICES-1:0]   walk_done,
@@ -103,7 +105,7 @@ module sge_tag_pool
       end else begin
         if (request_sent && request_sent_tag == 7'(t)) begin
           pending[t] <= 1'b1;
-        end else if (clear_pending && clear_tag == 7'(t)) begin
+        end else if ((entry_clear[0] && entry_tag[6:0] == 7'(t)) || (entry_clear[1] && entry_tag[13:7] == 7'(t))) begin
           pending[t] <= 1'b0;
         end
         if (close_valid && close_tag == 7'(t)) begin
@@ -121,8 +123,9 @@ module sge_tag_pool
   end
 
   // Response lookup
-  assign lookup_pending = pending[lookup_tag];
-  assign lookup_mask    = mask[lookup_tag];
+  assign entry_pending[0] = pending[entry_tag[6:0]];
+  assign entry_pending[1] = pending[entry_tag[13:7]];
+  assign lookup_mask      = mask[lookup_tag];
 
   // Every tag free or waiting in the next-tag register
   always_comb begin
