@@ -59,7 +59,8 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=reset",
       "+test=response",
       "+test=pool",

@@ -154,7 +154,7 @@ sign. The other cases are given below, in order.
 Inputs or result                        Product
 ======================================  =============================================
 Either input a NaN                      0x7FC00000
-Infinity times zero                     0x7FC00000
+Infinity times zero or subnormal        0x7FC00000
 Infinity times nonzero                  Infinity, sign is the XOR of the input signs
 Zero input                              Zero, sign is the XOR of the input signs
 Magnitude 2^128 or more                 Infinity of the product's sign
@@ -190,7 +190,7 @@ Address     Name               Type   Reset         Content
 0x004       ``CONFIG``         RO     see below     [7:0] SLICES, [15:8] streams (16), [23:16] tag bits
                                                     (7), [31:24] index bits (8)
 0x008       ``CTRL``           RW     0             [0] ENABLE
-0x00C       ``STATUS``         RO     0             [0] DRAINED, [1] ENABLED (core's copy of ENABLE),
+0x00C       ``STATUS``         RO     0x5           [0] DRAINED, [1] ENABLED (core's copy of ENABLE),
                                                     [2] STOPPED (every stream stopped)
 0x010       ``ERROR``          W1C    0             [0] STALE_RESPONSE
 0x014       ``NZ_COUNT``       RO     0             Nonzeros taken by the coalescer
