@@ -523,8 +523,10 @@ than 700 flip-flops. The clock gates' test enables are driven by
 The gates near the root follow the data flow. Each stream's port FIFO has a
 gate beside the west edge, enabled from ``st_valid`` and ``st_ready`` at the
 pins. One gate covers the merge tree, enabled from its registered valids and
-occupancy. The coalescer, the response unit, each slice and the crossbar
-have one gate each. Each enable includes the domain's synchronized reset, so
+occupancy. The coalescer, the tag pool, the response unit, each slice and
+the crossbar have one gate each. The tag pool's gate opens for a tag taken,
+closed, requested, answered or walked, so its 768 flip-flops stand still in
+idle. Each enable includes the domain's synchronized reset, so
 the gated registers see the reset. Synthesis adds fine gates for register
 enables.
 

@@ -240,6 +240,7 @@ module sge
   sge_tag_pool u_tag_pool (
     .clk              (core_clk),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .next_tag_valid   (next_tag_valid),
     .next_tag         (next_tag),
     .take_tag         (take_tag),

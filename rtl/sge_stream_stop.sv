@@ -63,8 +63,10 @@ module sge_stream_stop
       stopped <= 1'b0;
     end else begin
       en_q    <= ctrl_enable;
-      bound   <= bound + {4'd0, bound_rise};
       stopped <= !en_q && (&at_bound);
+      if (bound_rise) begin
+        bound <= bound + 5'd1;
+      end
     end
   end
 
@@ -72,8 +74,8 @@ module sge_stream_stop
     for (int i = 0; i < STREAMS; i++) begin
       if (rst) begin
         marker_count[i] <= '0;
-      end else begin
-        marker_count[i] <= marker_count[i] + {4'd0, marker_taken[i]};
+      end else if (marker_taken[i]) begin
+        marker_count[i] <= marker_count[i] + 5'd1;
       end
     end
   end

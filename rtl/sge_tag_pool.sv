@@ -6,6 +6,7 @@ module sge_tag_pool
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   // Next tag to the coalescer
   output logic                next_tag_valid,
@@ -47,6 +48,8 @@ module sge_tag_pool
   logic [6:0]        lowest_tag;
   logic              any_free;
   logic              load;
+  logic              gate_enable;
+  logic              gated_clk;
 
   // Lowest free tag, by a tree of pairwise choices
   always_comb begin
@@ -69,7 +72,17 @@ module sge_tag_pool
   // Next-tag register
   assign load = !next_tag_valid || take_tag;
 
-  always_ff @(posedge clk) begin
+  // Pool clock gate
+  assign gate_enable = rst || load || close_valid || request_sent || (|entry_clear) || (|walk_done);
+
+  sge_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       next_tag_valid <= 1'b0;
     end else if (load) begin
@@ -77,7 +90,7 @@ module sge_tag_pool
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (load) begin
       next_tag <= lowest_tag;
     end
@@ -96,7 +109,7 @@ module sge_tag_pool
   end
 
   // Masks, pending and free bits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int t = 0; t < TAGS; t++) begin
       if (rst) begin
         free[t]    <= 1'b1;
