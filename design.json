@@ -16,6 +16,7 @@
     "rtl/sge_waiter_store.sv",
     "rtl/sge_bf16_mul.sv",
     "rtl/sge_slice.sv",
+    "rtl/sge_response_port.sv",
     "rtl/sge_response.sv",
     "rtl/sge_xbar.sv",
     "rtl/sge_ctrl.sv",

@@ -41,7 +41,7 @@ run of ``make model``.
        tag 9 early.
      - Serious
      - A pending bit per tag, set when the request transfers and tested and
-       cleared as the response enters its port (see 17). The mask only
+       cleared in the response's first cycle in its port (see 17). The mask only
        governs freeing.
      - ``bench:responses`` (duplicate, stale and open-tag responses),
        ``murphi:sge_tags``
@@ -165,9 +165,9 @@ run of ``make model``.
        pending bit set and is taken as the answer to the new request, so
        the products are wrong and the real answer is dropped.
      - Serious
-     - The pending bit is tested and cleared when a response enters its port
-       FIFO, and a stale flag travels with it. A tag cannot be freed while
-       its answer waits in a FIFO.
+     - The pending bit is tested and cleared in a response's first cycle in
+       its port FIFO, from the registered tag, and a stale mark travels with
+       it. A tag cannot be freed while its answer waits in a FIFO.
      - ``murphi:sge_tags`` (stale responses at any time), ``bench:responses``
    * - 18
      - A waiter is dealt and its tag closes in the next cycle. Chain joins

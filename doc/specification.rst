@@ -218,9 +218,11 @@ empty the tag's free bit is set at the same edge. Several slices can end
 walks in one cycle, of the same tag or of different tags.
 
 The pending bit is set when the request transfers on ``vreq_*``. It is
-tested and cleared in the arbitration cycle of a response (section 4.1). A
-duplicate or stale response, or one whose request is still waiting in the
-request FIFO, therefore finds it clear.
+tested and cleared in the first cycle that a response spends in its port FIFO
+(section 4.1), from the registered tag, and the response keeps the result as
+a stale mark. A duplicate or stale response, or one whose request is still
+waiting in the request FIFO, therefore finds the bit clear, however long it
+then waits in its FIFO, and a tag cannot be freed while its answer waits.
 
 3.3 Tag table
 -------------
@@ -365,11 +367,13 @@ Tag table reads (block)      Read port  At most 1 a cycle, one per response
 The two response ports have port FIFOs as in section 2.1. A response beat
 accepted at edge 0 is at the head of its FIFO in cycle 0. In cycle 0 the
 response unit picks one head, the port named by a round-robin pointer if
-both are present. If the tag's pending bit is clear the response is dropped:
-it is popped, ``ERROR.STALE_RESPONSE`` is set and ``DROP_COUNT`` counts it.
-If the bit is set and every slice in the tag's mask has a walk-queue credit,
-the response is issued: it is popped, the pending bit is cleared, the credits
-are taken, and the tag table address is sampled at edge 1. Otherwise nothing
+both are present. A response with a stale mark (section 3.2) is dropped: it
+is popped, ``ERROR.STALE_RESPONSE`` is set and ``DROP_COUNT`` counts it. Any
+other response is issued when every slice in the tag's mask has a
+walk-queue credit: it is popped, the credits are taken, and the tag table
+address is sampled at edge 1. A response that is at the head in its first
+cycle uses the pending test of that same cycle. When both ports test the same
+tag in one cycle, port 0 takes it and port 1's response is stale. Otherwise nothing
 happens in that cycle, and the other port is not tried. The round-robin
 pointer starts at port 0 and moves to the other port after every pop.
 

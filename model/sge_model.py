@@ -317,16 +317,21 @@ class ResponseUnit:
         self.drop_count = 0
 
     def decide(self, responses, pool):
-        # Port FIFOs, with the pending test and clear at entry
-        self.cleared = []
+        # Port FIFOs; each entry is a list [beat, stale, checked]
         for port, fifo in enumerate(self.ports):
             beat = responses[port]
-            fifo.pushing = None
-            if beat is None or not self.ready[port]:
-                continue
-            stale = not pool.pending[beat.tag] or beat.tag in self.cleared
-            fifo.pushing = (beat, stale)
-            self.cleared.append(beat.tag)
+            fifo.pushing = [beat, False, False] if beat is not None and self.ready[port] else None
+
+        # Pending test and clear in each response's first cycle in its port
+        self.cleared = []
+        for fifo in self.ports:
+            for entry in fifo.entries:
+                if not entry[2]:
+                    tag = entry[0].tag
+                    entry[1] = not pool.pending[tag] or tag in self.cleared
+                    entry[2] = True
+                    if not entry[1]:
+                        self.cleared.append(tag)
 
         # Table word to walk entries
         self.dispatch = []
@@ -352,7 +357,7 @@ class ResponseUnit:
         else:
             return
 
-        response, stale = heads[chosen]
+        response, stale, checked = heads[chosen]
         mask = pool.mask[response.tag]
         if stale:
             self.drop_count += 1

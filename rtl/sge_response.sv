@@ -40,23 +40,23 @@ module sge_response
   output logic                         empty
 );
 
-  localparam int ENTRY_BITS  = 1 + TAG_BITS + VALUE_BITS;
   localparam int FIELD_BITS  = 2 * INDEX_BITS;
   localparam int CREDIT_BITS = 3;
 
   logic                   gated_clk;
   logic                   gate_enable;
   logic [1:0]             push;
-  logic [1:0]             stale;
   logic [1:0]             pop;
-  logic [1:0]             room_next;
-  logic [1:0]             unused_room;
+  logic [1:0]             check_valid;
+  logic [TAG_BITS-1:0]    check_tag [2];
+  logic [1:0]             check_stale;
   logic [1:0]             head_valid;
-  logic [ENTRY_BITS-1:0]  head_entry [2];
+  logic [TAG_BITS-1:0]    head_tag [2];
+  logic [VALUE_BITS-1:0]  head_value [2];
+  logic [1:0]             head_stale;
   logic                   pointer;
   logic                   select;
   logic                   any_head;
-  logic [ENTRY_BITS-1:0]  selected_entry;
   logic                   selected_stale;
   logic [SLICES-1:0]      credit_present;
   logic                   credits_ok;
@@ -79,46 +79,46 @@ module sge_response
     .gated_clk   (gated_clk)
   );
 
-  // Pending test at entry
+  // Pending test in each response's first cycle in its port
   //
-  // A response whose tag is not pending when it enters is marked stale, and
-  // an accepted response clears the pending bit at once. Testing only at
+  // A response whose tag is not pending then is stale and keeps that mark,
+  // and an accepted response clears the pending bit at once. Testing only at
   // arbitration would let a duplicate that waits behind a blocked head be
   // taken as the answer to the tag's next request.
-  assign entry_tag   = pin_tag;
-  assign entry_clear = push;
-  assign stale[0]    = !entry_pending[0];
-  assign stale[1]    = !entry_pending[1] || (push[0] && pin_tag[TAG_BITS-1:0] == pin_tag[2*TAG_BITS-1:TAG_BITS]);
+  assign entry_tag      = {check_tag[1], check_tag[0]};
+  assign check_stale[0] = !entry_pending[0];
+  assign check_stale[1] = !entry_pending[1] || (check_valid[0] && check_tag[0] == check_tag[1]);
+  assign entry_clear    = check_valid & ~check_stale;
 
-  // Port FIFOs and readies
+  // Port FIFOs
   for (genvar p = 0; p < 2; p++) begin : gen_port
     assign push[p] = pin_valid[p] && pin_ready[p];
 
-    sge_out_fifo #(
-      .WIDTH (ENTRY_BITS)
-    ) u_fifo (
-      .clk       (gated_clk),
-      .rst       (rst),
-      .push      (push[p]),
-      .push_data ({stale[p], pin_tag[TAG_BITS*p +: TAG_BITS], pin_value[VALUE_BITS*p +: VALUE_BITS]}),
-      .room      (unused_room[p]),
-      .room_next (room_next[p]),
-      .valid     (head_valid[p]),
-      .data      (head_entry[p]),
-      .pop       (pop[p])
+    sge_response_port u_port (
+      .clk         (gated_clk),
+      .rst         (rst),
+      .ready_clk   (clk),
+      .port_rst    (port_rst),
+      .pin_valid   (pin_valid[p]),
+      .pin_tag     (pin_tag[TAG_BITS*p +: TAG_BITS]),
+      .pin_value   (pin_value[VALUE_BITS*p +: VALUE_BITS]),
+      .pin_ready   (pin_ready[p]),
+      .check_valid (check_valid[p]),
+      .check_tag   (check_tag[p]),
+      .check_stale (check_stale[p]),
+      .head_valid  (head_valid[p]),
+      .head_tag    (head_tag[p]),
+      .head_value  (head_value[p]),
+      .head_stale  (head_stale[p]),
+      .pop         (pop[p])
     );
-
-    always_ff @(posedge clk) begin
-      pin_ready[p] <= !port_rst && room_next[p];
-    end
   end
 
   // Arbitration
   assign any_head       = |head_valid;
   assign select         = (&head_valid) ? pointer : head_valid[1];
-  assign selected_entry = select ? head_entry[1] : head_entry[0];
-  assign selected_stale = selected_entry[ENTRY_BITS-1];
-  assign lookup_tag     = selected_entry[ENTRY_BITS-2 -: TAG_BITS];
+  assign selected_stale = head_stale[select];
+  assign lookup_tag     = head_tag[select];
 
   for (genvar s = 0; s < SLICES; s++) begin : gen_credit_present
     assign credit_present[s] = credit[s] != '0;
@@ -169,7 +169,7 @@ module sge_response
   always_ff @(posedge gated_clk) begin
     if (any_head) begin
       stage_tag   <= lookup_tag;
-      stage_value <= selected_entry[VALUE_BITS-1:0];
+      stage_value <= head_value[select];
       stage_mask  <= lookup_mask;
     end
   end
