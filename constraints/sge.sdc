@@ -1,0 +1,159 @@
+# ============================================================================
+# sge.sdc : timing constraints for functional and scan shift modes
+# ============================================================================
+
+set_cmd_units -time ps -capacitance fF
+
+set sge_mode func
+if {[info exists ::SIGNOFF_MODE]} {
+    set sge_mode $::SIGNOFF_MODE
+}
+if {$sge_mode ni {func scan_shift}} {
+    error "sge.sdc: unknown mode $sge_mode"
+}
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+if {$sge_mode eq "func"} {
+    set core_period 909
+    set ctl_period  1818
+} else {
+    set core_period 10000
+    set ctl_period  10000
+}
+
+# ctl_clk is core_clk divided by two outside the block, rising with every
+# other core edge, so the two clocks are timed as one synchronous family.
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ctl_clk  -period $ctl_period  [get_ports ctl_clk]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift mode holds scan_en high, which selects the scan input of every
+# scan flop and opens every clock gate, so the chains are what is timed.
+if {$sge_mode eq "scan_shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Port groups
+# ----------------------------------------------------------------------------
+
+set clock_ports    [get_ports {core_clk ctl_clk}]
+set reset_ports    [get_ports {core_rst_n ctl_rst_n}]
+
+set stream_inputs  [get_ports {st_valid* st_last* st_col* st_row* st_value*}]
+set stream_outputs [get_ports st_ready*]
+
+set vector_inputs  [get_ports {vreq_ready vrsp_valid* vrsp_tag* vrsp_value*}]
+set vector_outputs [get_ports {vreq_valid vreq_tag* vreq_col* vrsp_ready*}]
+
+set product_inputs  [get_ports prod_ready*]
+set product_outputs [get_ports {prod_valid* prod_row* prod_value*}]
+
+set axi_inputs  [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_awprot* s_axi_wvalid s_axi_wdata*
+                            s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_arprot*
+                            s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready
+                            s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
+
+set scan_inputs  [get_ports {scan_en scan_in*}]
+set scan_outputs [get_ports scan_out*]
+
+set data_inputs  [concat $stream_inputs $vector_inputs $product_inputs $axi_inputs $scan_inputs]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y $clock_ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $data_inputs $reset_ports]
+
+set_load 8 $vector_outputs
+set_load 4 [concat $stream_outputs $product_outputs $axi_outputs $scan_outputs]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The memory views carry one typical corner only, so their delays get a
+# wider spread than the characterized cells.
+set macro_cells [get_lib_cells -quiet {*/fakeram7_128x64 */fakeregfile_128x64}]
+if {[llength $macro_cells]} {
+    set_timing_derate -cell_delay -early 0.90 $macro_cells
+    set_timing_derate -cell_delay -late  1.10 $macro_cells
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets against the mean register clock arrival
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ctl_outside  [at_mean_arrival ctl_clk]
+
+if {$sge_mode eq "func"} {
+    set_input_delay  {*}$core_outside -max 365 $stream_inputs
+    set_input_delay  {*}$core_outside -min 0   $stream_inputs
+    set_output_delay {*}$core_outside -max 365 $stream_outputs
+    set_output_delay {*}$core_outside -min 0   $stream_outputs
+
+    set_input_delay  {*}$core_outside -max 500 $vector_inputs
+    set_input_delay  {*}$core_outside -min 0   $vector_inputs
+    set_output_delay {*}$core_outside -max 500 $vector_outputs
+    set_output_delay {*}$core_outside -min 0   $vector_outputs
+
+    set_input_delay  {*}$core_outside -max 365 $product_inputs
+    set_input_delay  {*}$core_outside -min 0   $product_inputs
+    set_output_delay {*}$core_outside -max 365 $product_outputs
+    set_output_delay {*}$core_outside -min 0   $product_outputs
+
+    set_input_delay  {*}$ctl_outside  -max 910 $axi_inputs
+    set_input_delay  {*}$ctl_outside  -min 0   $axi_inputs
+    set_output_delay {*}$ctl_outside  -max 910 $axi_outputs
+    set_output_delay {*}$ctl_outside  -min 0   $axi_outputs
+
+    set_input_delay  {*}$core_outside -max 455 [concat $scan_inputs $reset_ports]
+    set_input_delay  {*}$core_outside -min 0   [concat $scan_inputs $reset_ports]
+    set_output_delay {*}$core_outside -max 455 $scan_outputs
+    set_output_delay {*}$core_outside -min 0   $scan_outputs
+} else {
+    set core_inputs  [concat $stream_inputs $vector_inputs $product_inputs $scan_inputs $reset_ports]
+    set core_outputs [concat $stream_outputs $vector_outputs $product_outputs $scan_outputs]
+
+    set_input_delay  {*}$core_outside -max 4000 $core_inputs
+    set_input_delay  {*}$core_outside -min 0    $core_inputs
+    set_output_delay {*}$core_outside -max 4000 $core_outputs
+    set_output_delay {*}$core_outside -min 0    $core_outputs
+
+    set_input_delay  {*}$ctl_outside  -max 4000 $axi_inputs
+    set_input_delay  {*}$ctl_outside  -min 0    $axi_inputs
+    set_output_delay {*}$ctl_outside  -max 4000 $axi_outputs
+    set_output_delay {*}$ctl_outside  -min 0    $axi_outputs
+}
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+
+# Both resets are asserted and released asynchronously at the pins and reach
+# only the first stage of their synchronizer. Their paths are held to one
+# period of the receiving clock, without clock latency, and have no hold
+# requirement because the synchronizer resolves any arrival.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $ctl_period  -ignore_clock_latency -from [get_ports ctl_rst_n]
+set_false_path -hold -from $reset_ports

@@ -1,0 +1,84 @@
+# ============================================================================
+# config.mk : flow settings for the sge block
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = sge
+export DESIGN_NICKNAME = sge
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+RTL_DIR   ?= $(PROJECT_ROOT)/rtl
+MACRO_DIR ?= $(PROJECT_ROOT)/build/macros
+MACROS     = fakeram7_128x64 fakeregfile_128x64
+
+# The RTL clock gate is a behavioural latch and AND, which the flow
+# replaces by the kit ICG cell.
+RTL_FILES = $(filter-out %/sge_pkg.sv %/sge_clock_gate.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+export SYNTH_HDL_FRONTEND   = slang
+export VERILOG_FILES        = $(RTL_DIR)/sge_pkg.sv $(RTL_FILES) $(FLOW_SCRIPTS)/sge_clock_gate.v
+export VERILOG_INCLUDE_DIRS = $(RTL_DIR)
+export SDC_FILE             = $(PROJECT_ROOT)/constraints/sge.sdc
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(MACRO_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(MACRO_DIR)/lib/$(macro).lib)
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# The first threshold flavour gives the flops, clock buffers and taps.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_SCRIPT           = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_ARGS             = -noabc
+export SYNTH_HIERARCHICAL     = 0
+export ADDER_MAP_FILE         =
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/outline.tcl
+export FLOORPLAN_UTILIZATION = 54
+export FLOORPLAN_ASPECT      = 1.6
+export MACRO_HALO            = 2
+
+export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO    = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_ROWS_HALO_X   = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y   = $(MACRO_HALO)
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.60
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

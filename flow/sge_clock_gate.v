@@ -1,0 +1,18 @@
+// ============================================================================
+// sge_clock_gate.v : clock gate mapped onto the kit ICG cell
+// ============================================================================
+module sge_clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

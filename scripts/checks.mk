@@ -1,0 +1,70 @@
+# ============================================================================
+# checks.mk : project checks of the targets outside signoff
+# ============================================================================
+
+CHECKS_DIR    ?= build/checks
+CHECK_DB      ?= $(FLOW_RESULTS)/3_place.odb
+CHECK_SPEF    ?=
+CHECK_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+SCAN_NETLIST  ?= $(FLOW_RESULTS)/6_final.v
+SCAN_CHAINS   ?= $(FLOW_RESULTS)/scan_chains.txt
+
+OPENROAD_CHECK = openroad -no_init -no_splash -exit
+CASES          = tests/cases
+
+.PHONY: checks check-waiter-path check-idle-power check-vt check-reset check-scan check-scan-case check-own-fail
+
+checks: check-waiter-path check-vt check-reset check-scan check-idle-power
+
+# ----------------------------------------------------------------------------
+# Checks on the design
+# ----------------------------------------------------------------------------
+
+check-waiter-path: macros
+	WAITER_DB=$(CHECK_DB) WAITER_SPEF=$(CHECK_SPEF) WAITER_TABLE=$(CHECKS_DIR)/waiter_path.rst \
+	    $(OPENROAD_CHECK) scripts/waiter_path.tcl
+
+check-idle-power: macros
+	scripts/idle_power $(CHECK_NETLIST) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --build $(CHECKS_DIR)/idle
+
+check-vt: macros
+	VT_DESIGN=$(CHECK_DB) $(OPENROAD_CHECK) scripts/vt_share.tcl
+
+check-reset:
+	scripts/reset_sim --build $(CHECKS_DIR)/reset
+
+check-scan:
+	scripts/scan_sim $(SCAN_NETLIST) $(SCAN_CHAINS) --build $(CHECKS_DIR)/scan
+
+check-scan-case:
+	scripts/scan_sim $(CASES)/scan/sge_scan.v $(CASES)/scan/chains.txt --build $(CHECKS_DIR)/scan-case
+
+# ----------------------------------------------------------------------------
+# Each check on its bad input
+# ----------------------------------------------------------------------------
+
+# A run passes here only when the check fails on its figure. A failure
+# without a figure (a crash, a missing file) is itself a failure.
+define expect_failure
+	@mkdir -p $(CHECKS_DIR)/own-fail
+	@if $(2) > $(CHECKS_DIR)/own-fail/$(1).log 2>&1; then \
+	    echo "$(1): passed on its bad input"; exit 1; \
+	elif grep -Eq '^CHECK [a-z_]+ [-0-9.]+ \S+ FAIL$$' $(CHECKS_DIR)/own-fail/$(1).log; then \
+	    echo "$(1): failed as expected: `grep '^CHECK' $(CHECKS_DIR)/own-fail/$(1).log`"; \
+	else \
+	    echo "$(1): failed without its figure"; tail -5 $(CHECKS_DIR)/own-fail/$(1).log; exit 1; \
+	fi
+endef
+
+check-own-fail: macros
+	$(call expect_failure,waiter_path,WAITER_DB=$(CASES)/waiter_path/sge_stage.v \
+	    WAITER_SDC=$(CASES)/waiter_path/sge_stage.sdc WAITER_TABLE=$(CHECKS_DIR)/own-fail/waiter_path.rst \
+	    $(OPENROAD_CHECK) scripts/waiter_path.tcl)
+	$(call expect_failure,idle_power,scripts/idle_power $(CASES)/idle_power/sge_toggle.v \
+	    --sdc $(CASES)/idle_power/sge_toggle.sdc --build $(CHECKS_DIR)/own-fail/idle \
+	    --windows $(CASES)/idle_power/full.vcd $(CASES)/idle_power/idle_busy.vcd)
+	$(call expect_failure,vt_share,VT_DESIGN=$(CASES)/vt_share/sge_slvt.v $(OPENROAD_CHECK) scripts/vt_share.tcl)
+	$(call expect_failure,reset_sim,scripts/reset_sim --build $(CHECKS_DIR)/own-fail/reset \
+	    --override $(CASES)/reset_x/sge_clock_gate.sv)
+	$(call expect_failure,scan_sim,scripts/scan_sim $(CASES)/scan/sge_scan.v $(CASES)/scan/chains_bad.txt \
+	    --build $(CHECKS_DIR)/own-fail/scan)
