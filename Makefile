@@ -21,7 +21,7 @@ include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/sge.toml
 
-.PHONY: bench mutants coverage workload model early ci
+.PHONY: bench mutants coverage workload model early ci check-floorplan-fail
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
@@ -44,4 +44,17 @@ model:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff-early
 
-ci: bench mutants coverage workload check-reset check-own-fail place early check-floorplan check-vt check-waiter-path
+# The floorplan check must fail on a placed database with one bank column flipped
+check-floorplan-fail:
+	mkdir -p build/checks/own-fail
+	PLACED_DB=$(FLOW_RESULTS)/3_place.odb FAULT_DB=build/checks/own-fail/flipped_bank.odb \
+	    openroad -no_init -exit tests/cases/flipped_bank.tcl
+	if PLACED_DB=build/checks/own-fail/flipped_bank.odb FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb \
+	    FLOW_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl \
+	    > build/checks/own-fail/floorplan.log 2>&1; then \
+	    echo "check_floorplan: passed on its bad input"; exit 1; \
+	fi
+	grep -q "^FAIL bank column east" build/checks/own-fail/floorplan.log
+	@echo "check_floorplan: failed as expected on the flipped bank column"
+
+ci: bench mutants coverage workload check-reset check-own-fail place early check-floorplan check-floorplan-fail check-vt check-waiter-path

@@ -281,6 +281,7 @@ module sge_tb;
   logic streams_go             = 1'b1;
   int   vreq_ready_percent     = 100;
   int   prod_ready_percent     = 100;
+  logic [3:0] prod_blocked     = '0;
   int   response_gap_percent   = 0;
   int   response_delay_minimum = 24;
   int   response_delay_maximum = 24;
@@ -814,7 +815,7 @@ module sge_tb;
     forced     = environment_in_reset && core_logic_reset;
     vreq_ready = environment_in_reset ? forced : chance(vreq_ready_percent);
     for (int o = 0; o < OUTPUTS; o++) begin
-      prod_ready[o] = environment_in_reset ? forced : chance(prod_ready_percent);
+      prod_ready[o] = environment_in_reset ? forced : chance(prod_ready_percent) && !prod_blocked[o];
     end
   endfunction
 
@@ -1350,6 +1351,49 @@ module sge_tb;
     split_minimum = saved_split;
   endtask
 
+  // In a quiet block every index of every slice is free. A column of
+  // SLICES x 255 nonzeros takes all of them but prealloc, and its walk leaves
+  // 32 in the recycle queue and 223 on the chain. A column of SLICES x 254
+  // then drains the chain to exactly one entry, which is handed out without
+  // a chain read, and its walk joins 222 entries onto that one. The census
+  // that follows takes the whole chain again.
+  task automatic chain_single_entry(string what);
+    logic [31:0] data;
+    int          slices;
+    int          saved_split;
+    int          first_requests;
+    reg_read(ADDR_CONFIG, data);
+    slices         = int'(data[7:0]);
+    saved_split    = split_minimum;
+    split_minimum  = 2000;
+    responses_held = 1'b1;
+
+    // Every index but prealloc in one list
+    first_requests = requests;
+    add_column(32'h8C00_0000, slices * 255);
+    add_markers();
+    wait_requests_settle(first_requests + 1, 6000, what);
+    if (requests != first_requests + 1) begin
+      fail($sformatf("%s: a column of %0d nonzeros took %0d tags", what, slices * 255, requests - first_requests));
+    end
+    release_held(1);
+    wait_quiet(6000, {what, ": walk of a list holding the whole pool"});
+
+    // The chain down to one entry, then a long join onto it
+    responses_held = 1'b1;
+    first_requests = requests;
+    add_column(32'h8C00_0001, slices * 254);
+    add_markers();
+    wait_requests_settle(first_requests + 1, 6000, what);
+    if (requests != first_requests + 1) begin
+      fail($sformatf("%s: a column of %0d nonzeros took %0d tags", what, slices * 254, requests - first_requests));
+    end
+    release_held(1);
+    wait_quiet(6000, {what, ": walk onto a chain of one entry"});
+    split_minimum = saved_split;
+    census({what, " after a chain of one entry"});
+  endtask
+
   // Clear ENABLE, wait for DRAINED and check the counters
   task automatic stop_and_check(string what);
     reg_write(ADDR_CTRL, 32'h0);
@@ -1384,6 +1428,8 @@ module sge_tb;
 
   // One phase on every stream, columns shared between streams. A hot column
   // in the middle of the span takes up to hot_most nonzeros from each stream.
+  // Most phases sit high in the column range, and a few streams start far
+  // above the others, so every column bit is seen set and clear.
   function automatic void add_random_phase(int most, int span, int empty_percent, int hot_most = 0);
     logic [31:0] base;
     logic [31:0] hot;
@@ -1391,12 +1437,17 @@ module sge_tb;
     logic        hot_done;
     int          count;
     base = random_word() % 32'(4 * span);
-    hot  = base + 32'(span);
+    if (chance(75)) begin
+      base = base + (random_word() & 32'hFFFF_F000);
+      if (base[31:28] == 4'hF) base[28] = 1'b0;
+    end
+    hot = base + 32'(span);
     /*verilator unroll_disable*/
     for (int i = 0; i < STREAMS; i++) begin
       count    = chance(empty_percent) ? 0 : random_below(most + 1);
       column   = base + random_word() % 8;
       hot_done = hot_most == 0;
+      if (chance(25)) column = column + (random_word() & 32'h0FFF_F000);
       /*verilator unroll_disable*/
       for (int n = 0; n < count; n++) begin
         if (chance(70)) begin
@@ -1875,6 +1926,12 @@ module sge_tb;
     reg_expect(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after a core reset");
     wait_quiet(20000, "traffic after a core reset");
     check_counters("after a core reset");
+
+    // DRAINED before every tag has been handed out again
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_status(32'h7, STATUS_DRAINED, 3000, "DRAINED after a core reset alone");
+    check_stopped("core reset");
+    reg_write(ADDR_CTRL, 32'h1);
     census("after a core reset");
 
     // Control reset alone, with a write cut short
@@ -1921,6 +1978,222 @@ module sge_tb;
     response.held        = 1'b0;
     response_queue[port].push_back(response);
   endfunction
+
+  // Move the held response of a tag to the back of a port's queue
+  function automatic void present_held(logic [6:0] tag, int port, int ready_cycle);
+    response_t response;
+    logic      found;
+    found = 1'b0;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS && !found; p++) begin
+      for (int n = 0; n < response_queue[p].size(); n++) begin
+        if (response_queue[p][n].tag == tag && response_queue[p][n].held) begin
+          response = response_queue[p][n];
+          response_queue[p].delete(n);
+          found = 1'b1;
+          break;
+        end
+      end
+    end
+    if (!found) fail($sformatf("no held response for tag %0d", tag));
+    response.held        = 1'b0;
+    response.ready_cycle = 32'(ready_cycle);
+    response_queue[port].push_back(response);
+  endfunction
+
+  function automatic int tag_of_column(logic [31:0] column);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < TAGS; t++) begin
+      if (tag_outstanding[t] && tag_column[t] == column) return t;
+    end
+    return -1;
+  endfunction
+
+  function automatic int rows_waiting(logic [23:0] first, logic [23:0] last);
+    int count;
+    count = 0;
+    foreach (expect_count[key]) begin
+      if (key[55:32] >= first && key[55:32] <= last) count = count + int'(expect_count[key]);
+    end
+    return count;
+  endfunction
+
+  // A tag has closed, but vreq_ready is held low, so its request waits at
+  // the pins. A response for that tag arrives a given number of cycles
+  // before the request transfers. It must be dropped, and the real response
+  // that follows the request must be taken.
+  task automatic early_response(int port, int lead, logic [31:0] column);
+    logic [6:0] tag;
+    int         first_products;
+    int         first_drops;
+    int         target;
+    int         guard;
+    reg_write(ADDR_ERROR, 32'h1);
+    reg_expect(ADDR_ERROR, 32'h0, "ERROR before an early response");
+    element_override[column] = 16'h3F80;
+    vreq_ready_percent       = 0;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 8; n++) add_beat(n, 1'b0, column, 24'h0E_0000 + 24'(n), 16'h3FC0 + 16'(n));
+    add_markers();
+
+    guard = 0;
+    while (!vreq_valid || !streams_empty()) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > 500) fail("no request waits at the pins with vreq_ready low");
+    end
+    wait_cycles(10);
+    if (!vreq_valid || vreq_col != column) fail($sformatf("request for column %08h not waiting at the pins", column));
+    tag            = vreq_tag;
+    first_products = products;
+    first_drops    = drops_expected;
+    target         = cycle + 2;
+    inject_response(port, tag, 16'h4000, target);
+    while (cycle < target + lead - 1) @(posedge core_clk);
+    if (last_drop_cycle != target) fail($sformatf("early response of tag %0d not taken in cycle %0d", tag, target));
+    if (products != first_products) fail($sformatf("early response of tag %0d produced a product", tag));
+
+    // Request transfers now, and the real response follows it
+    vreq_ready_percent = 100;
+    wait_quiet(2000, $sformatf("column %08h after an early response", column));
+    if (requests_of_column[column] != 1) fail($sformatf("column %08h requested more than once", column));
+    if (products - first_products != 8) fail($sformatf("%0d products after an early response", products - first_products));
+    if (drops_expected != first_drops + 1) fail("early response not dropped");
+    reg_expect(ADDR_DROP_COUNT, 32'(drops_expected), $sformatf("DROP_COUNT after a response %0d cycles ahead", lead));
+    reg_expect(ADDR_ERROR, 32'h1, $sformatf("ERROR after a response %0d cycles ahead", lead));
+  endtask
+
+  // A duplicate response waits in port 1 while port 0's head lacks walk
+  // credits. Meanwhile its tag is walked, freed, handed out again and
+  // requested again. The duplicate must be dropped, and the tag's new use
+  // must take the new element.
+  //
+  // Waiters are dealt round-robin over the slices in arrival order, so the
+  // bench knows each waiter's slice from the nonzeros taken so far. The last
+  // slice takes one waiter of every filler column, with rows on output 0,
+  // which is held back. Its walker stalls and its walk queue fills, and the
+  // next filler response stalls port 0. Every other waiter goes to outputs
+  // 1 to 3, which keep running.
+  task automatic duplicate_behind_stalled_port();
+    logic [31:0] data;
+    logic [31:0] base;
+    logic [31:0] column;
+    int          slices;
+    int          pad;
+    int          fillers;
+    int          first_drops;
+    int          first_requests;
+    int          reused;
+    int          tag;
+    int          pad_tag;
+    int          guard;
+    int          stalled;
+    reg_read(ADDR_CONFIG, data);
+    slices  = int'(data[7:0]);
+    fillers = 14;
+    base    = 32'hC3A0_0000;
+    pad     = (slices - nonzeros % slices) % slices;
+    reg_write(ADDR_ERROR, 32'h1);
+    first_drops    = drops_expected;
+    first_requests = requests;
+    responses_held = 1'b1;
+
+    // Pad to slice 0, tag T on every slice but the last, then the fillers
+    /*verilator unroll_disable*/
+    for (int n = 0; n < pad; n++) add_beat(0, 1'b0, base, 24'h0D_0001 + 24'(4 * n), 16'h3F80);
+    element_override[base + 1] = 16'h4100;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < slices - 1; n++) begin
+      add_beat(0, 1'b0, base + 1, 24'h0D_1000 + 24'(4 * n + 1 + n % 3), 16'h3FA0 + 16'(n));
+    end
+    /*verilator unroll_disable*/
+    for (int f = 0; f < fillers; f++) begin
+      /*verilator unroll_disable*/
+      for (int n = 0; n < slices; n++) begin
+        add_beat(0, 1'b0, base + 2 + 32'(f), 24'h0D_2000 + 24'(16 * f + 4 * n + (n == 0 ? 0 : 1 + n % 3)), 16'h3F90 + 16'(n));
+      end
+    end
+    add_markers();
+
+    guard = 0;
+    while (requests < first_requests + fillers + 1 + int'(pad > 0)) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > 2000) fail("duplicate behind a stalled port: requests of the fillers did not all arrive");
+    end
+    tag = tag_of_column(base + 1);
+    if (pad > 0) begin
+      pad_tag = tag_of_column(base);
+      present_held(7'(pad_tag), 0, cycle + 1);
+    end
+    wait_cycles(60);
+
+    // Output 0 held back, fillers on port 0 until it stalls
+    prod_blocked[0] = 1'b1;
+    /*verilator unroll_disable*/
+    for (int f = 0; f < fillers; f++) present_held(7'(tag_of_column(base + 2 + 32'(f))), 0, cycle + 1);
+    guard   = 0;
+    stalled = 0;
+    while (stalled < 40) begin
+      @(posedge core_clk);
+      stalled = vrsp_ready[0] ? 0 : stalled + 1;
+      guard++;
+      if (guard > 2000) fail("duplicate behind a stalled port: port 0 never stalled for walk credits");
+    end
+
+    // The answer of T on port 1 goes past the stalled head, and T is walked
+    present_held(7'(tag), 1, cycle + 1);
+    guard = 0;
+    while (tag_outstanding[tag] || rows_waiting(24'h0D_1000, 24'h0D_1FFF) != 0) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > 300) fail($sformatf("duplicate behind a stalled port: tag %0d on port 1 not taken and walked", tag));
+    end
+
+    // The duplicate of T waits in port 1 behind the stalled head of port 0
+    inject_response(1, 7'(tag), 16'h4100, cycle + 1);
+    guard = 0;
+    while (drops_expected == first_drops) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > 50) fail($sformatf("duplicate behind a stalled port: duplicate of tag %0d not taken", tag));
+    end
+    wait_cycles(20);
+
+    // Single columns until T is handed out again, on the new element
+    reused = -1;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < TAGS - fillers - 2 && reused < 0; k++) begin
+      column                   = base + 32'h100 + 32'(k);
+      element_override[column] = 16'h3F80;
+      add_beat(0, 1'b0, column, 24'h0D_3001 + 24'(4 * k), 16'h3FB0 + 16'(k % 8));
+      add_markers();
+      guard = 0;
+      while (tag_of_column(column) < 0) begin
+        @(posedge core_clk);
+        guard++;
+        if (guard > 300) fail($sformatf("duplicate behind a stalled port: column %08h not requested", column));
+      end
+      if (tag_of_column(column) == tag) reused = k;
+    end
+    if (reused < 0) fail($sformatf("duplicate behind a stalled port: tag %0d was not handed out again", tag));
+    if (vrsp_ready[0]) fail($sformatf("duplicate behind a stalled port: port 0 ran before tag %0d was reused", tag));
+    present_held(7'(tag), 1, cycle + 1);
+
+    // DROP_COUNT shows whether the duplicate is still queued
+    reg_read(ADDR_DROP_COUNT, data);
+    $display("response: tag %0d requested again %0d columns after its duplicate, DROP_COUNT %0d with %0d drops sent", tag,
+             reused + 1, data, drops_expected);
+
+    // Release everything
+    wait_cycles(20);
+    prod_blocked[0] = 1'b0;
+    release_held(16);
+    wait_quiet(5000, "duplicate behind a stalled port");
+    if (drops_expected != first_drops + 1) fail($sformatf("%0d drops for one duplicate", drops_expected - first_drops));
+    reg_expect(ADDR_DROP_COUNT, 32'(drops_expected), "DROP_COUNT after a duplicate behind a stalled port");
+    reg_expect(ADDR_ERROR, 32'h1, "ERROR after a duplicate behind a stalled port");
+  endtask
 
   // Drop a stale response in a cycle with ctl_clk at a given level, then see
   // ERROR and DROP_COUNT and clear the error
@@ -2018,6 +2291,13 @@ module sge_tb;
     duplicate_responses = 1'b0;
     if (drops_expected != 6 + TAGS) fail($sformatf("%0d drops after a duplicate for every tag, expected %0d", drops_expected, 6 + TAGS));
 
+    // Responses ahead of their requests
+    early_response(0, 40, 32'hE000_0011);
+    early_response(1, 1, 32'hE000_0012);
+
+    // The tag model's counterexample
+    duplicate_behind_stalled_port();
+
     // Two drops on each core phase
     drop_on_phase(1'b1);
     drop_on_phase(1'b0);
@@ -2059,6 +2339,7 @@ module sge_tb;
     wait_quiet(20000, "column of 1,100 nonzeros");
     if (requests_of_column[32'h42] < 2) fail("a column longer than the pool was not split");
     census("pool after one long column");
+    chain_single_entry("pool");
 
     // Two long columns back to back, then short ones, all through the chain
     add_column(32'h43, 900);
@@ -2151,6 +2432,17 @@ module sge_tb;
     add_markers();
     add_random_phase(8, 16, 70);
     add_markers();
+
+    // Columns 2^b and 2^(b+1) - 1 for every bit, shared by four streams each
+    /*verilator unroll_disable*/
+    for (int i = 0; i < STREAMS; i++) begin
+      /*verilator unroll_disable*/
+      for (int k = i % 4; k < 64; k += 4) begin
+        add_beat(i, 1'b0, k % 2 == 0 ? 32'h1 << (k / 2) : (32'h2 << (k / 2)) - 32'h1, 24'(random_word()), random_value());
+      end
+      add_marker(i);
+    end
+    add_random_phase(10, 64, 0);
     wait_quiet(5000, "empty and sparse phases");
     reg_expect(ADDR_STATUS, STATUS_ENABLED, "STATUS while enabled and idle");
     check_counters("empty phases");
@@ -2317,7 +2609,18 @@ module sge_tb;
     int          ticket;
     cycle_limit = 20000;
     unmapped    = '{12'h028, 12'h02C, 12'h030, 12'h100, 12'h800, 12'hFFC};
-    bring_up(1'b0);
+
+    // STATUS is the first access after reset. It is queued once the control
+    // domain is in reset, since nothing is judged before reset has acted.
+    fork
+      bring_up(1'b0);
+    join_none
+    while (!(ctl_armed && ctl_logic_reset)) @(posedge core_clk);
+    ticket = queue_read(ADDR_STATUS, STATUS_DRAINED, '1, RESP_OKAY, "STATUS as the first access after reset", 0, 1'b1);
+    wait_read(ticket);
+    if (read_address_cycle <= core_out_cycle) fail("STATUS read after reset was accepted before the core left reset");
+    $display("axi: first STATUS read sampled %0d cycles after the core left reset", read_address_cycle - core_out_cycle + 1);
+    wait_cycles(10);
 
     // Reset values
     reg_expect(ADDR_ID, ID_VALUE, "ID");
@@ -2419,6 +2722,17 @@ module sge_tb;
     rready_percent = 100;
     reg_expect(ADDR_CTRL, 32'h1, "CTRL after writes under back-pressure");
     reg_write(ADDR_CTRL, 32'h0);
+
+    // Core reset alone with ENABLE low, STATUS the first access after it
+    wait_cycles(10);
+    core_pin_request = 1'b0;
+    while (!core_logic_reset) @(posedge core_clk);
+    ticket = queue_read(ADDR_STATUS, STATUS_DRAINED, '1, RESP_OKAY, "STATUS as the first access after a core reset");
+    wait_cycles(8);
+    core_pin_request = 1'b1;
+    wait_read(ticket);
+    if (read_address_cycle <= core_out_cycle) fail("STATUS read after a core reset was accepted before the core left it");
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL after a core reset with ENABLE low");
   endtask
 
   // --------------------------------------------------------------------------
