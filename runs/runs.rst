@@ -1,0 +1,77 @@
+.. ============================================================================
+.. runs.rst : table of the runs that decided something
+.. ============================================================================
+
+==================
+Gilleleje-SGE runs
+==================
+
+1. Flow runs
+============
+
+Each flow run below is a ``make`` of the committed flow on 8 threads, with the
+RTL of the commit named. Slack is at the slow corner (SS, 0.63 V, 100 C) with
+5% OCV and 27 ps setup uncertainty, from the flow's own reports with ideal
+clocks before the clock tree. Overflow is the global placer's. Routing has not
+run yet, so DRC counts are not given.
+
+=====  ========  ==========  ========  ==========  =========  ========  =============  =======================
+Run    Commit    Stage       WNS (ps)  TNS (ps)    Hold (ps)  Overflow  Cells          Record
+=====  ========  ==========  ========  ==========  =========  ========  =============  =======================
+S1     bd969dc   Synthesis   \-        \-          \-         \-        38,530         Section 3
+P1     e5efacf   Placement   -137.8    -1,960      -15.4      0.195     42,144         place_first.rst
+P2     f2e82f3   Placement   -16.1     -200        -15.2      \-        42,726         place_response_port.rst
+P3     1c4ef75   Placement   -75.1     -328        -15.1      \-        42,281         place_response_port.rst
+=====  ========  ==========  ========  ==========  =========  ========  =============  =======================
+
+The area at placement was 54.8% to 55.0% of the 102.384 x 164.160 um core
+outline in every run. The grid runs that set the outline are in
+floorplan_grid.rst.
+
+2. Verification runs
+====================
+
+Each verification run is ``signoff run signoff/sge.toml --only
+lock,design,bench,coverage,mutants`` on the commit named, or the project's
+own check scripts.
+
+=====  ========  ==============================================================================
+Run    Commit    Result
+=====  ========  ==============================================================================
+B1     bd969dc   lock, design and bench pass; sustained 1000, latency 8; mutants 25 of 30
+               (failing, 26 needed) with a first version of the bench
+B2     26a204f   lock, design, bench, coverage (521 of 521 lines, 241 of 241 branches) and
+               mutants (27 of 30, control 20 of 20) pass, with the extended bench
+B3     26a204f   the same run again at that commit: all five checks pass, mutants 27 of 30
+               (survivors: two clock-gate enables stuck on, and the second entry of a
+               slice's append queue, which a slice never fills)
+C1     1c4ef75   own checks on the P3 database and its synthesized netlist: reset simulation
+               passes, SLVT 8.4%, waiter path 518.5 ps worst, idle power 30.3% (fails)
+=====  ========  ==============================================================================
+
+3. First synthesis
+==================
+
+The first synthesis of the full RTL with 4 slices gave 38,530 cells,
+including the nine macros, 9,613 flip-flops and 297 clock gates, with 8,590
+um2 of area of which 3,027 um2 are macros. This is 20% below the 48,000-cell
+estimate at the largest accepted slice count, so the block is built with 4
+slices and the planned size is corrected to about 38,500 cells at synthesis
+and 42,000 to 43,000 after placement. The difference lies in the logic
+around the registers, not in the registers: the flip-flop count matches the
+register inventory of the specification, and nothing was padded or cut.
+
+Placement, repair and the clock tree add cells, so the count after routing
+will be higher. The limits allow 96,000.
+
+4. Idle power
+=============
+
+The idle-power script (run C1) ran the bench's workload on the synthesized
+netlist and computed power over the bench's steady and idle windows at the
+typical corner, standard cells only. Idle drew 3.04 mW against 10.02 mW at
+full load (30.3%). Of the idle power, 2.85 mW was the clock power of about
+1,100 flip-flops that were clocked in every idle cycle: the tag pool's masks,
+free and pending bits (768), the stop rule's marker counts (80), and a few
+port and credit registers. Commit e8ef5f7 gave the tag pool its own clock
+gate and the stop counters enables. The script has not been run again since.
