@@ -43,7 +43,7 @@ run of ``make model``.
      - A pending bit per tag, set when the request transfers and tested and
        cleared in the response's first cycle in its port (see 17). The mask only
        governs freeing.
-     - ``bench:responses`` (duplicate, stale and open-tag responses),
+     - ``bench:response`` (duplicate, stale and open-tag responses),
        ``murphi:sge_tags``
    * - 2
      - One column of 1,100 nonzeros after reset. At waiter 1,021 a slice has
@@ -68,7 +68,7 @@ run of ``make model``.
      - Serious
      - Status, error and counter registers live in the core domain and are
        read as levels. Commands are levels or toggles seen once.
-     - ``bench:responses`` (drops on either core phase)
+     - ``bench:response`` (drops on either core phase)
    * - 5
      - ``st_ready`` is loaded before ``core_rst_n`` reaches the logic and is
        high for one cycle, and a beat transfers into logic that is then
@@ -76,14 +76,14 @@ run of ``make model``.
      - Serious
      - Port handshake registers enter reset one cycle before the logic and
        leave one cycle after it.
-     - ``bench:resets`` (handshake assertions, first access after reset)
+     - ``bench:reset`` (handshake assertions, first access after reset)
    * - 6
      - ``ENABLE`` clears mid-phase. A leaf runs dry before its marker and the
        open tag never closes.
      - Serious
      - With ``ENABLE`` low the streams stop at a phase boundary (see 13), so
        the phase completes and the core drains.
-     - ``bench:resets`` (control reset alone in mid-traffic)
+     - ``bench:reset`` (control reset alone in mid-traffic)
    * - 7
      - A ready input registered at the port sends a request twice or halves
        the rate.
@@ -97,7 +97,8 @@ run of ``make model``.
      - Serious
      - Each stream has its own gate at the west edge from the pins' valid
        and ready.
-     - ``bench:first_beat``, placed gating checks at SS
+     - ``bench:firstbeat``, gating checks at SS after the clock tree (not
+       run yet)
    * - 9
      - A registered slice-gate enable opens at edge 4 after a quiet period,
        and the first product leaves at edge 9.
@@ -110,21 +111,21 @@ run of ``make model``.
        see the synchronous reset.
      - Serious
      - Every gate enable includes the domain's synchronized reset.
-     - Four-state reset simulation in Icarus
+     - ``make check-reset`` (four-state simulation in Icarus)
    * - 11
      - M5 and M7 are vertical, so no east-west net crosses the macro columns
        on them.
      - Minor
      - Crossings use M6 or go round the column ends, and the M6 strap pitch
        leaves room.
-     - Global route congestion report over the macro columns
+     - Global route congestion report over the macro columns (not run yet)
    * - 12
      - 0x7F00 x 0x4080 is 2^129, and a multiplier that is exact only for
        normal operands wraps the exponent.
      - Minor
      - Overflow gives a signed infinity, results below 2^-126 a signed zero,
        NaN gives 0x7FC00000.
-     - ``bench:products``
+     - ``bench:product``
    * - 13
      - ``ENABLE`` falls while stream 0 has sent its marker for phase N and
        stream 1 has not. Stream 0 takes nonzeros of phase N+1, stream 1
@@ -133,7 +134,7 @@ run of ``make model``.
      - Each stream counts its markers. When ``ENABLE`` falls, every stream
        stops after the marker of the newest phase that any stream has
        started. After reset the streams stay stopped.
-     - ``bench:phases``
+     - ``bench:phase``
    * - 14
      - A core reset alone loses the merge tree's phase state while the
        fetchers carry on, so a node waits for a marker that was already
@@ -142,14 +143,18 @@ run of ``make model``.
      - The fetchers, the vector buffer and the row accumulators must be
        reset with the core and the phase restarted. The interface
        specification and the integration notes say so.
-     - ``bench:resets`` (core reset alone, environment reset with it)
+     - ``bench:reset`` (core reset alone, environment reset with it)
    * - 15
      - With 3 slices and columns of 300 nonzeros, an 8-entry recycle queue
        sends most freed entries to the chain, whose reads no longer fit in
        the append slots, and the rate falls to about 0.85.
      - Serious
      - A 32-entry recycle queue, and chain reads also in idle walk slots.
-     - Reference model with 3 slices and long columns, ``murphi:sge_slice``
+       The reference model still gives 980 nonzeros per 1000 cycles with 3
+       slices on the workload's long columns, so the block is built with 4
+       slices and the 3-slice rate stays open.
+     - ``python3 model/gen_workload.py --slices 3`` (980, open),
+       ``bench:workload`` with 4 slices (1000)
    * - 16
      - The AXI slave accepts an access to a core-domain register while only
        the core is in reset, and acknowledges a command the core never sees.
@@ -157,7 +162,7 @@ run of ``make model``.
      - The AXI address and write-data readies are held low from one control
        cycle before a core reset reaches the core until one control cycle
        after it leaves.
-     - ``bench:resets`` (AXI during core reset)
+     - ``bench:reset`` (AXI during core reset)
    * - 17
      - A duplicate response for tag 0 waits in port 1 while port 0's head
        lacks walk credits. Tag 0 is walked, freed, reused and requested
@@ -168,7 +173,7 @@ run of ``make model``.
      - The pending bit is tested and cleared in a response's first cycle in
        its port FIFO, from the registered tag, and a stale mark travels with
        it. A tag cannot be freed while its answer waits in a FIFO.
-     - ``murphi:sge_tags`` (stale responses at any time), ``bench:responses``
+     - ``murphi:sge_tags`` (stale responses at any time), ``bench:response``
    * - 18
      - A waiter is dealt and its tag closes in the next cycle. Chain joins
        take the following append slots ahead of the append queue, and the
