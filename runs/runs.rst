@@ -47,6 +47,8 @@ B3     26a204f   the same run again at that commit: all five checks pass, mutant
                slice's append queue, which a slice never fills)
 C1     1c4ef75   own checks on the P3 database and its synthesized netlist: reset simulation
                passes, SLVT 8.4%, waiter path 518.5 ps worst, idle power 30.3% (fails)
+C2     9901f7c   idle power on the synthesized netlist after the tag-pool gate: idle 0.964 mW,
+               full load 9.898 mW, 9.74% (passes); 99.1% of 130,656 pins annotated
 =====  ========  ==============================================================================
 
 3. First synthesis
@@ -74,4 +76,7 @@ full load (30.3%). Of the idle power, 2.85 mW was the clock power of about
 1,100 flip-flops that were clocked in every idle cycle: the tag pool's masks,
 free and pending bits (768), the stop rule's marker counts (80), and a few
 port and credit registers. Commit e8ef5f7 gave the tag pool its own clock
-gate and the stop counters enables. The script has not been run again since.
+gate and the stop counters enables, and run C2 then measured 9.74%. Both
+runs are on the synthesized netlist at the typical corner with no clock tree
+and no parasitics, so they are estimates until the final netlist is measured.
+The clock tree above the root gates will add to the idle figure.

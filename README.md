@@ -34,7 +34,7 @@ the run that gave it (see `runs/runs.rst`) and the commit it ran on.
 | Setup at placement, SS 0.63 V 100 C, 5% OCV | WNS at least -45 ps | -16.1 ps (P2); -75.1 ps after the pending-test move (P3), fixed in 9901f7c, rerun open | P2, f2e82f3 |
 | Setup and hold after routing, SS and FF | 0 ps | not run yet | |
 | SLVT share of cells | at most 32% | 8.4% (placed) | C1, 1c4ef75 |
-| Idle standard-cell power against full load | at most 15% | 30.3% before the tag-pool gate; not yet rerun | C1, 1c4ef75 |
+| Idle standard-cell power against full load | at most 15% | 9.74% (0.964 of 9.898 mW, synthesized netlist, typical corner, no clock tree) | C2, 9901f7c |
 | Static IR drop per rail | at most 3% | not run yet | |
 | Cells | 96,000 ceiling, 48,000 planned | 38,530 at first synthesis | S1, bd969dc |
 | Coverage (lines, branches) | 90% | 100%, 100% | B3, 26a204f |
