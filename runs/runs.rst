@@ -22,6 +22,7 @@ S1     bd969dc   Synthesis   \-        \-          \-         \-        38,530  
 P1     e5efacf   Placement   -137.8    -1,960      -15.4      0.195     42,144         place_first.rst
 P2     f2e82f3   Placement   -16.1     -200        -15.2      \-        42,726         place_response_port.rst
 P3     1c4ef75   Placement   -75.1     -328        -15.1      \-        42,281         place_response_port.rst
+P4     9901f7c   Placement   +14.6     0           -15.3      \-        42,780         Section 5
 =====  ========  ==========  ========  ==========  =========  ========  =============  =======================
 
 The area at placement was 54.8% to 55.0% of the 102.384 x 164.160 um core
@@ -80,3 +81,26 @@ gate and the stop counters enables, and run C2 then measured 9.74%. Both
 runs are on the synthesized netlist at the typical corner with no clock tree
 and no parasitics, so they are estimates until the final netlist is measured.
 The clock tree above the root gates will add to the idle figure.
+
+5. Placement with the pending test on the registered tag
+========================================================
+
+Run P4 placed the RTL of commit 9901f7c, in which the response port tests the
+pending bit from its registered tag, with the unchanged flow. Setup is met at
+placement at the slow corner with 14.6 ps to spare and no failing endpoint.
+The worst path runs from ``u_response.gen_port[1].u_port.head_valid`` through
+arbitration and the credit check to the clock-gate enable of slice 2, which
+is the path that the clock tree will shorten further, since the gate sits
+ahead of its registers. Hold shows -15.3 ps at the fast corner with ideal
+clocks and no hold repair, on 1,198 endpoints, mostly the macro inputs with
+their 50 ps hold requirement.
+
+=============================  ==========
+Figure                         P4
+=============================  ==========
+Cells                          42,780
+Utilization                    55.0%
+Standard-cell area             5,763 um2
+Setup WNS, slow corner         +14.6 ps
+Hold WNS, fast corner          -15.3 ps
+=============================  ==========

@@ -12,7 +12,7 @@ and one 1R1W tag table).
 
 <img src="runs/place.png" alt="Placed block" width="240">
 
-The picture is the placed block of run P3: the eight waiter banks in two
+The picture is the placed block of run P3 (the floorplan is the same in P4): the eight waiter banks in two
 back-to-back columns in the east half, the tag table north of centre, the
 merge tree and streams over the west half.
 
@@ -31,7 +31,7 @@ the run that gave it (see `runs/runs.rst`) and the commit it ran on.
 | First-product latency (FIGURE response_latency_cycles) | at most 8 | 8 | B3, 26a204f |
 | RTL against the pre-release model, cycle for cycle | exact | exact over 12,979 cycles | B3, 26a204f |
 | Waiter path slack per slice, no added stage | at least 0 ps | 518 to 533 ps (placed, SS) | C1, 1c4ef75 |
-| Setup at placement, SS 0.63 V 100 C, 5% OCV | WNS at least -45 ps | -16.1 ps (P2); -75.1 ps after the pending-test move (P3), fixed in 9901f7c, rerun open | P2, f2e82f3 |
+| Setup at placement, SS 0.63 V 100 C, 5% OCV | WNS at least -45 ps | +14.6 ps worst slack, no failing endpoint | P4, 9901f7c |
 | Setup and hold after routing, SS and FF | 0 ps | not run yet | |
 | SLVT share of cells | at most 32% | 8.4% (placed) | C1, 1c4ef75 |
 | Idle standard-cell power against full load | at most 15% | 9.74% (0.964 of 9.898 mW, synthesized netlist, typical corner, no clock tree) | C2, 9901f7c |
