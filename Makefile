@@ -54,7 +54,7 @@ check-floorplan-fail:
 	    > build/checks/own-fail/floorplan.log 2>&1; then \
 	    echo "check_floorplan: passed on its bad input"; exit 1; \
 	fi
-	grep -q "^FAIL bank column east" build/checks/own-fail/floorplan.log
+	grep -Eq "^FAIL +bank column east" build/checks/own-fail/floorplan.log
 	@echo "check_floorplan: failed as expected on the flipped bank column"
 
 ci: bench mutants coverage workload check-reset check-own-fail place early check-floorplan check-floorplan-fail check-vt check-waiter-path
