@@ -150,10 +150,10 @@ run of ``make model``.
        the append slots, and the rate falls to about 0.85.
      - Serious
      - A 32-entry recycle queue, and chain reads also in idle walk slots.
-       The reference model still gives 980 nonzeros per 1000 cycles with 3
+       The reference model still gives 992 nonzeros per 1000 cycles with 3
        slices on the workload's long columns, so the block is built with 4
        slices and the 3-slice rate stays open.
-     - ``python3 model/gen_workload.py --slices 3`` (980, open),
+     - ``python3 model/gen_workload.py --slices 3`` (992, open),
        ``bench:workload`` with 4 slices (1000)
    * - 16
      - The AXI slave accepts an access to a core-domain register while only

@@ -330,14 +330,17 @@ allocation from the chain then costs a chain read. With 4 slices the idle
 append slots cover those reads. With 3 slices the walk slots are busy during
 the walk and only one append slot in three is idle, which is too few.
 
-The reference model gives these rates on the sustained workload, which mixes
-six columns of 260 to 320 nonzeros into short ones.
+The reference model gives these rates over cycles 1000 to 9999 of the
+sustained workload, which mixes six columns of 260 to 320 nonzeros into
+short ones. With 3 slices a long column's walk holds each slice for about 200
+cycles, the walk queues behind it fill, and the tags of the short columns
+that follow stay in use until all 128 are taken.
 
 =======  ==========================  =============================================
 SLICES   Nonzeros per 1000 cycles    Limit
 =======  ==========================  =============================================
 4        1000                        None
-3        980                         Chain reads (141 cycles) and free tags (38)
+3        992                         Free tags (all 128 in use) and chain reads
 =======  ==========================  =============================================
 
 The block is built with 4 slices. The 3-slice rate on long columns is an
