@@ -294,7 +294,6 @@ module sge
   logic [VALUE_BITS-1:0]        walk_value;
   logic [SLICES*INDEX_BITS-1:0] walk_head;
   logic [SLICES*INDEX_BITS-1:0] walk_tail;
-  logic [SLICES-1:0]            slice_wake;
   logic                         drop;
   logic                         response_empty;
   logic [SLICES-1:0]            product_valid;
@@ -329,7 +328,6 @@ module sge
     .walk_head       (walk_head),
     .walk_tail       (walk_tail),
     .walk_done       (walk_done),
-    .slice_wake      (slice_wake),
     .drop            (drop),
     .empty           (response_empty)
   );
@@ -353,7 +351,6 @@ module sge
       .walk_value    (walk_value),
       .walk_head     (walk_head[INDEX_BITS*s +: INDEX_BITS]),
       .walk_tail     (walk_tail[INDEX_BITS*s +: INDEX_BITS]),
-      .wake          (slice_wake[s]),
       .walk_done     (walk_done[s]),
       .walk_done_tag (walk_done_tag[TAG_BITS*s +: TAG_BITS]),
       .product_valid (product_valid[s]),

@@ -35,7 +35,6 @@ module sge_response
   output logic [SLICES*INDEX_BITS-1:0] walk_tail,
   input  logic [SLICES-1:0]            walk_done,
 
-  output logic [SLICES-1:0]            slice_wake,
   output logic                         drop,
   output logic                         empty
 );
@@ -139,10 +138,9 @@ module sge_response
     end
   end
 
-  // Table read and slice wake
+  // Table read
   assign table_read      = issue;
   assign table_read_addr = lookup_tag;
-  assign slice_wake      = lookup_mask & {SLICES{issue}};
 
   // Walk-queue credits
   for (genvar s = 0; s < SLICES; s++) begin : gen_credit

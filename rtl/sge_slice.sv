@@ -27,7 +27,6 @@ module sge_slice
   input  logic [15:0] walk_value,
   input  logic [7:0]  walk_head,
   input  logic [7:0]  walk_tail,
-  input  logic        wake,
   output logic        walk_done,
   output logic [6:0]  walk_done_tag,
 
@@ -161,7 +160,7 @@ module sge_slice
 
   sge_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (rst || wake || deal_valid || walk_push || busy),
+    .enable      (rst || deal_valid || walk_push || busy),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
