@@ -103,8 +103,10 @@ run of ``make model``.
      - A registered slice-gate enable opens at edge 4 after a quiet period,
        and the first product leaves at edge 9.
      - Serious
-     - Slice and crossbar gates open from the tag's mask in cycle 0 and from
-       the waiter register.
+     - The slice gates open for edge 2 from the registered walk-queue push
+       of cycle 1, and the crossbar gate from the waiter register. (The
+       plan's enable from the tag's mask in cycle 0 missed the gates'
+       setup after the clock tree and was dropped.)
      - ``bench:latency`` (FIGURE response_latency_cycles)
    * - 10
      - At power-up the gate enables are unknown, so gated registers never

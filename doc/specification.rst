@@ -457,9 +457,11 @@ So the first product's output head is loaded 6 or 7 edges after the edge
 that accepts its response. Counted as the testbench counts it, from the cycle
 in which the response transfers to the cycle in which the product transfers,
 that is 7 or 8 cycles, within the limit of 8, and also when the block was
-quiet before it. The slice and
-crossbar clock gates open from the tag's mask in cycle 0 and from ``W``, so
-no wake-up adds a cycle.
+quiet before it. A slice's clock gate opens for edge 2 from the walk-queue
+push, which is a register of the response unit in cycle 1, and the crossbar
+gate opens from ``W``, so no wake-up adds a cycle. No gate enable depends on
+the arbitration of the same cycle, because the tree clocks a gate earlier
+than the registers behind it.
 
 5. Memories
 ===========
