@@ -27,9 +27,9 @@ the run that gave it (see `runs/runs.rst`) and the commit it ran on.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate (FIGURE sustained_nz_per_kcycle) | at least 1000 | 1000 | B3, 26a204f |
-| First-product latency (FIGURE response_latency_cycles) | at most 8 | 8 | B3, 26a204f |
-| RTL against the pre-release model, cycle for cycle | exact | exact over 12,979 cycles | B3, 26a204f |
+| Sustained rate (FIGURE sustained_nz_per_kcycle) | at least 1000 | 1000 | B4, 461f8d9 |
+| First-product latency (FIGURE response_latency_cycles) | at most 8 | 8 | B4, 461f8d9 |
+| RTL against the pre-release model, cycle for cycle | exact | exact over 12,979 cycles | B4, 461f8d9 |
 | Waiter path slack per slice, no added stage | at least 0 ps | 518 to 533 ps (placed, SS) | C1, 1c4ef75 |
 | Setup at placement, SS 0.63 V 100 C, 5% OCV | WNS at least -45 ps | +14.6 ps worst slack, no failing endpoint | P4, 9901f7c |
 | Setup and hold after routing, SS and FF | 0 ps | not run yet | |
@@ -37,8 +37,8 @@ the run that gave it (see `runs/runs.rst`) and the commit it ran on.
 | Idle standard-cell power against full load | at most 15% | 9.74% (0.964 of 9.898 mW, synthesized netlist, typical corner, no clock tree) | C2, 9901f7c |
 | Static IR drop per rail | at most 3% | not run yet | |
 | Cells | 96,000 ceiling, 48,000 planned | 38,530 at first synthesis | S1, bd969dc |
-| Coverage (lines, branches) | 90% | 100%, 100% | B3, 26a204f |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | B3, 26a204f |
+| Coverage (lines, branches) | 90% | 100%, 100% | B4, 461f8d9 |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | B4, 461f8d9 |
 
 ## Building and testing
 
