@@ -23,6 +23,7 @@ P1     e5efacf   Placement   -137.8    -1,960      -15.4      0.195     42,144  
 P2     f2e82f3   Placement   -16.1     -200        -15.2      \-        42,726         place_response_port.rst
 P3     1c4ef75   Placement   -75.1     -328        -15.1      \-        42,281         place_response_port.rst
 P4     9901f7c   Placement   +14.6     0           -15.3      \-        42,780         Section 5
+P5     810bc24   Placement   +4.2      0           \-         \-        42,150         Section 5
 =====  ========  ==========  ========  ==========  =========  ========  =============  =======================
 
 The area at placement was 54.8% to 55.0% of the 102.384 x 164.160 um core
@@ -46,10 +47,16 @@ B2     26a204f   lock, design, bench, coverage (521 of 521 lines, 241 of 241 bra
 B3     26a204f   the same run again at that commit: all five checks pass, mutants 27 of 30
                (survivors: two clock-gate enables stuck on, and the second entry of a
                slice's append queue, which a slice never fills)
+B4     461f8d9   the same five checks after the slice-gate change: all pass, sustained 1000,
+               latency 8, mutants 27 of 30 and 20 of 20, same three survivors
 C1     1c4ef75   own checks on the P3 database and its synthesized netlist: reset simulation
                passes, SLVT 8.4%, waiter path 518.5 ps worst, idle power 30.3% (fails)
 C2     9901f7c   idle power on the synthesized netlist after the tag-pool gate: idle 0.964 mW,
                full load 9.898 mW, 9.74% (passes); 99.1% of 130,656 pins annotated
+G1     9901f7c   ``--only gatesim,size,structure``: every bench run passes on the synthesized
+               netlist from three random starts and from all ones (11 of 12 items; the final
+               netlist does not exist yet, so that item and structure fail); size passes with
+               36,447 logic cells of 38,885, against the 96,000 of the limits
 =====  ========  ==============================================================================
 
 3. First synthesis
@@ -95,12 +102,50 @@ ahead of its registers. Hold shows -15.3 ps at the fast corner with ideal
 clocks and no hold repair, on 1,198 endpoints, mostly the macro inputs with
 their 50 ps hold requirement.
 
-=============================  ==========
-Figure                         P4
-=============================  ==========
-Cells                          42,780
-Utilization                    55.0%
-Standard-cell area             5,763 um2
-Setup WNS, slow corner         +14.6 ps
-Hold WNS, fast corner          -15.3 ps
-=============================  ==========
+=============================  ==========  ==========
+Figure                         P4          P5
+=============================  ==========  ==========
+Cells                          42,780      42,150
+Utilization                    55.0%       54.8%
+Standard-cell area             5,763 um2   5,687 um2
+Setup WNS, slow corner         +14.6 ps    +4.2 ps
+Hold WNS, fast corner          -15.3 ps    not read
+=============================  ==========  ==========
+
+Run P5 is the placement of a clean-clone ``.ci/run`` at commit d4a0338 (RTL
+of 810bc24, in which the slice gates open from the registered walk push),
+which passed every target of ``make ci``.
+
+6. Scan and clock tree trials
+=============================
+
+The runs below tried the next stages of the flow: flops swapped for their
+scan twins after the floorplan, chains stitched after global placement, and
+the clock tree with its repair. Their scripts were still being brought up
+and are not part of this commit, so these figures cannot be rebuilt from it.
+They are kept because they decided two changes. The records are
+place_registered_tag.rst and scan_cts_first.rst.
+
+==========================  ========  ==========  ========  ==========  =========  =========
+Run                         RTL       Stage       WNS (ps)  TNS (ps)    Hold (ps)  Area um2
+==========================  ========  ==========  ========  ==========  =========  =========
+Scan, location order        9901f7c   Placement   -53.8     -508        -10.7      9,680
+Scan, location order        9901f7c   Clock tree  -313      -132,000    -198.9     \-
+Scan, grouped order         9901f7c   Placement   -61.4     -819        -10.7      9,688
+Scan, grouped order         9901f7c   Clock tree  -283.2    -6,753      -1.6       11,210
+==========================  ========  ==========  ========  ==========  =========  =========
+
+The scan placement figures leave out the setup paths from ``scan_en``, which
+sign-off holds low in functional mode. The clock tree put the slice clock
+gates about 180 ps ahead of their registers, so the gate enable from the
+response arbitration failed by 459 ps. Commit 810bc24 removed that enable
+(the slice gates now open from the registered walk push). The location order
+of the chains stepped between gated branches at almost every link and gave
+9,166 hold misses, so the stitch now keeps the flops of one gated clock
+together.
+
+A later scan placement on the RTL of 810bc24 reported a worst setup slack of
+-52.2 ps in the flow's own report. Its floorplan database holds 58.7% of the
+core, because the scan flops are larger than the plain ones that set the
+outline, so the floorplan check fails on it. The outline must be sized from
+the scan netlist before the scan flow can join ``make``.
