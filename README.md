@@ -12,15 +12,22 @@ and one 1R1W tag table).
 
 <img src="runs/place.png" alt="Placed block" width="240">
 
-The picture is the placed block of run P3 (the floorplan is the same in P4): the eight waiter banks in two
+The picture is the placed block of run P3 (the floorplan is the same in P4 and P5): the eight waiter banks in two
 back-to-back columns in the east half, the tag table north of centre, the
 merge tree and streams over the west half.
 
 ## Status
 
-The block is **not signed off**. The RTL, the reference model, the testbench
-and the flow through placement are complete at full size. Clock tree,
-routing, GDS and the full `signoff` run are the open work.
+The block is **not signed off**. The RTL, the reference model, the Murphi
+models, the testbench and the flow through placement are complete at full
+size, and `make ci` passes from a clean clone (run P5). Scan stitching, the
+clock tree, routing, GDS, the hand-off views and the full `signoff` run are
+the open work; first trials of scan and the clock tree are recorded in
+`runs/runs.rst` section 6. The open items are listed in `signoff/pending`.
+Known limits of the design: the first-product latency of 8 cycles meets its
+limit with no margin, and with 3 slices (accepted by the requirements) the
+reference model sustains only 992 nonzeros per 1000 cycles on long columns,
+so the block is built with 4.
 
 The targets are compared below with the latest measured figures. Each names
 the run that gave it (see `runs/runs.rst`) and the commit it ran on.
@@ -31,7 +38,7 @@ the run that gave it (see `runs/runs.rst`) and the commit it ran on.
 | First-product latency (FIGURE response_latency_cycles) | at most 8 | 8 | B4, 461f8d9 |
 | RTL against the pre-release model, cycle for cycle | exact | exact over 12,979 cycles | B4, 461f8d9 |
 | Waiter path slack per slice, no added stage | at least 0 ps | 518 to 533 ps (placed, SS) | C1, 1c4ef75 |
-| Setup at placement, SS 0.63 V 100 C, 5% OCV | WNS at least -45 ps | +14.6 ps worst slack, no failing endpoint | P4, 9901f7c |
+| Setup at placement, SS 0.63 V 100 C, 5% OCV | WNS at least -45 ps | +4.2 ps worst slack with scan-ready flops; -52.2 to -61.4 ps in trials with scan flops swapped in (not in `make` yet) | P5, 810bc24; runs section 6 |
 | Setup and hold after routing, SS and FF | 0 ps | not run yet | |
 | SLVT share of cells | at most 32% | 8.4% (placed) | C1, 1c4ef75 |
 | Idle standard-cell power against full load | at most 15% | 9.74% (0.964 of 9.898 mW, synthesized netlist, typical corner, no clock tree) | C2, 9901f7c |
