@@ -124,7 +124,7 @@ scan twins after the floorplan, chains stitched after global placement, and
 the clock tree with its repair. Their scripts were still being brought up
 and are not part of this commit, so these figures cannot be rebuilt from it.
 They are kept because they decided two changes. The records are
-place_registered_tag.rst and scan_cts_first.rst.
+place_registered_tag.rst, scan_cts_first.rst and place_walk_push.rst.
 
 ==========================  ========  ==========  ========  ==========  =========  =========
 Run                         RTL       Stage       WNS (ps)  TNS (ps)    Hold (ps)  Area um2
@@ -133,6 +133,7 @@ Scan, location order        9901f7c   Placement   -53.8     -508        -10.7   
 Scan, location order        9901f7c   Clock tree  -313      -132,000    -198.9     \-
 Scan, grouped order         9901f7c   Placement   -61.4     -819        -10.7      9,688
 Scan, grouped order         9901f7c   Clock tree  -283.2    -6,753      -1.6       11,210
+Scan, grouped order         810bc24   Placement   -52.2     -2,354      -10.7      9,636
 ==========================  ========  ==========  ========  ==========  =========  =========
 
 The scan placement figures leave out the setup paths from ``scan_en``, which
@@ -144,8 +145,10 @@ of the chains stepped between gated branches at almost every link and gave
 9,166 hold misses, so the stitch now keeps the flops of one gated clock
 together.
 
-A later scan placement on the RTL of 810bc24 reported a worst setup slack of
--52.2 ps in the flow's own report. Its floorplan database holds 58.7% of the
-core, because the scan flops are larger than the plain ones that set the
+The scan placement on the RTL of 810bc24 misses the placement target by
+7 ps on two RTL paths: the BF16 multiplier into the product register
+(-52.2 ps, from a scan flop under 15 loads that the flow may not resize,
+since SDF cells are on its don't-use list) and the response credits
+(-49.8 ps). Its floorplan database holds 58.7% of the core, because the scan flops are larger than the plain ones that set the
 outline, so the floorplan check fails on it. The outline must be sized from
 the scan netlist before the scan flow can join ``make``.
