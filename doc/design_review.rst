@@ -16,7 +16,8 @@ finding below gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it. Findings 13 to 16 come from
 a second reading of the plan, after the first fixes. Findings 17 and 18 are
 counterexamples of the Murphi models, found after the RTL was written, and
-their fixes changed the architecture as described.
+their fixes changed the architecture as described. Finding 19 was found by
+the sign-off crossing check on the placed netlist.
 
 2. Findings
 ===========
@@ -185,3 +186,13 @@ run of ``make model``.
        had it, so each waiter is written within two append slots of its
        deal. A response must come after its request's transfer cycle.
      - ``murphi:sge_slice``, reference model assertion on the workload
+   * - 19
+     - The AXI hold of finding 16 was taken from the core reset
+       synchronizer's first stage, which then drove the control-domain
+       ready registers besides the second stage. A metastable first stage
+       could reach them directly.
+     - Serious
+     - The hold comes from stages 2 to 6, and the core logic reset moves
+       from stage 3 to stage 4, so the hold keeps its lead of two core
+       cycles. The core leaves reset one edge later than before.
+     - sign-off ``crossings``, ``bench:reset``

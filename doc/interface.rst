@@ -222,7 +222,7 @@ The resets are asynchronous at the ports and are synchronized in each
 domain. While a domain is in reset its readies are low, and ``vreq_valid``,
 ``prod_valid``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. No port
 accepts a transfer in any cycle in which the logic behind it is in reset.
-The core logic leaves reset at the third ``core_clk`` edge that samples
+The core logic leaves reset at the fourth ``core_clk`` edge that samples
 ``core_rst_n`` high, so the cycle after that edge is its first cycle out of
 reset. The stream and response readies can rise two cycles later at the
 earliest. After reset ``ENABLE`` is 0, so the streams stay

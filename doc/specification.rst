@@ -374,7 +374,9 @@ both are present. A response with a stale mark (section 3.2) is dropped: it
 is popped, ``ERROR.STALE_RESPONSE`` is set and ``DROP_COUNT`` counts it. Any
 other response is issued when every slice in the tag's mask has a
 walk-queue credit: it is popped, the credits are taken, and the tag table
-address is sampled at edge 1. A response that is at the head in its first
+address is sampled at edge 1. Each head's slice mask is looked up in the tag
+pool in every cycle, whether it is picked or not, and the pick then selects
+one of the two masks. A response that is at the head in its first
 cycle uses the pending test of that same cycle. When both ports test the same
 tag in one cycle, port 0 takes it and port 1's response is stale. Otherwise nothing
 happens in that cycle, and the other port is not tried. The round-robin
@@ -404,6 +406,13 @@ cycles.
 
 ``W`` moves to ``X`` when ``X`` is empty or granted by the crossbar. ``X``
 holds the row and the FP32 product of the waiter value and the vector value.
+The multiplication is split across the two registers. ``W`` holds the row
+and the carry-save form of the significand product, with the sign, both
+candidate exponents and the special-case flags, all formed from the bank
+select's output in the read cycle. The carry-propagate adder and the
+normalisation lie between ``W`` and ``X``. This balances the read cycle,
+which has about half the period to spare after the bank select, against the
+multiplier, and changes no latency.
 
 4.3 Product format
 ------------------
@@ -503,14 +512,15 @@ Paths between them are ordinary synchronous paths of one core period.
 ----------
 
 Each reset port passes a synchronizer of three flip-flops in its own domain,
-and then acts as a synchronous reset. Stages 4 and 5 are delayed copies of
-stage 3. The domain's logic is in reset while stage 3 is low. The port
-handshake registers are in reset while stage 2 or stage 4 is low, so they
-enter reset one cycle before the logic and leave one cycle after it.
+followed by three delay stages, and then acts as a synchronous reset. The
+domain's logic is in reset while stage 4 is low. The port handshake
+registers are in reset while stage 3 or stage 5 is low, so they enter reset
+one cycle before the logic and leave one cycle after it. Stage 1 drives
+stage 2 and nothing else.
 
 In the control domain the AXI ready registers are also held low while any
-of the core domain's stages 1 to 5 is low. Stage 1 falls two core cycles
-before stage 3, so the readies are low from the control edge at or before the
+of the core domain's stages 2 to 6 is low. Stage 2 falls two core cycles
+before stage 4, so the readies are low from the control edge at or before the
 one at which the core logic enters reset, until at least one control cycle
 after it leaves. No access is accepted while the core-domain registers are in
 reset. A write accepted in the control cycle just before a core reset may

@@ -197,10 +197,10 @@ module sge
   logic                         open_tag_present;
   logic                         nz_taken;
   logic                         marker_taken;
-  logic [TAG_BITS-1:0]          lookup_tag;
+  logic [2*TAG_BITS-1:0]        lookup_tag;
   logic [2*TAG_BITS-1:0]        entry_tag;
   logic [1:0]                   entry_pending;
-  logic [SLICES-1:0]            lookup_mask;
+  logic [2*SLICES-1:0]          lookup_mask;
   logic [1:0]                   entry_clear;
   logic [SLICES-1:0]            walk_done;
   logic [SLICES*TAG_BITS-1:0]   walk_done_tag;

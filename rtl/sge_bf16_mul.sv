@@ -1,7 +1,9 @@
 // ============================================================================
-// sge_bf16_mul.sv : BF16 by BF16 multiplier with FP32 result
+// sge_bf16_mul.sv : two-stage BF16 by BF16 multiplier with FP32 result
 // ============================================================================
 module sge_bf16_mul (
+  input  logic        clk,
+  input  logic        load,
   input  logic [15:0] a,
   input  logic [15:0] b,
   output logic [31:0] product
@@ -88,9 +90,6 @@ module sge_bf16_mul (
   assign sum4   = sum3 ^ carry3 ^ carry2_high;
   assign carry4 = majority(sum3, carry3, carry2_high) << 1;
 
-  assign significand       = sum4 + carry4;
-  assign significand_carry = significand[15];
-
   // Exponent for both normalisations
   logic [8:0] exponent_sum;
   logic [7:0] exponent_low;
@@ -109,20 +108,81 @@ module sge_bf16_mul (
   assign underflow_high = exponent_sum <= 9'd126;
 
   // Special cases in order, from the inputs alone
-  logic        special;
+  logic special;
+  logic special_nan;
+  logic special_infinite;
+
+  always_comb begin
+    special          = 1'b1;
+    special_nan      = 1'b0;
+    special_infinite = 1'b0;
+    if (nan_a || nan_b) begin
+      special_nan = 1'b1;
+    end else if ((infinite_a && zero_b) || (infinite_b && zero_a)) begin
+      special_nan = 1'b1;
+    end else if (infinite_a || infinite_b) begin
+      special_infinite = 1'b1;
+    end else if (!(zero_a || zero_b)) begin
+      special = 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage register
+  // --------------------------------------------------------------------------
+
+  // The register sits after the carry-save tree, so the adder and the
+  // normalisation are left to the second cycle.
+  logic        stage_sign;
+  logic        stage_special;
+  logic        stage_nan;
+  logic        stage_infinite;
+  logic [7:0]  stage_exponent_low;
+  logic [7:0]  stage_exponent_high;
+  logic        stage_overflow_low;
+  logic        stage_overflow_high;
+  logic        stage_underflow_low;
+  logic        stage_underflow_high;
+  logic [15:0] stage_sum;
+  logic [15:1] stage_carry;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      stage_sign           <= sign;
+      stage_special        <= special;
+      stage_nan            <= special_nan;
+      stage_infinite       <= special_infinite;
+      stage_exponent_low   <= exponent_low;
+      stage_exponent_high  <= exponent_high;
+      stage_overflow_low   <= overflow_low;
+      stage_overflow_high  <= overflow_high;
+      stage_underflow_low  <= underflow_low;
+      stage_underflow_high <= underflow_high;
+      stage_sum            <= sum4;
+      stage_carry          <= carry4[15:1];
+    end
+  end
+
+  // The carry-save tree never sets the low carry bit
+  logic unused_carry;
+  assign unused_carry = carry4[0];
+
+  // --------------------------------------------------------------------------
+  // Second cycle
+  // --------------------------------------------------------------------------
+
+  assign significand       = stage_sum + {stage_carry, 1'b0};
+  assign significand_carry = significand[15];
+
   logic [31:0] special_value;
 
   always_comb begin
-    special       = 1'b1;
-    special_value = {sign, 31'd0};
-    if (nan_a || nan_b) begin
+    if (stage_nan) begin
       special_value = QUIET_NAN;
-    end else if ((infinite_a && zero_b) || (infinite_b && zero_a)) begin
-      special_value = QUIET_NAN;
-    end else if (infinite_a || infinite_b) begin
-      special_value = {sign, 8'hFF, 23'd0};
-    end else if (!(zero_a || zero_b)) begin
-      special = 1'b0;
+    end else if (stage_infinite) begin
+      special_value = {stage_sign, 8'hFF, 23'd0};
+    end else begin
+      special_value = {stage_sign, 31'd0};
     end
   end
 
@@ -131,26 +191,26 @@ module sge_bf16_mul (
   logic [31:0] result_high;
 
   always_comb begin
-    if (special) begin
+    if (stage_special) begin
       result_low = special_value;
-    end else if (overflow_low) begin
-      result_low = {sign, 8'hFF, 23'd0};
-    end else if (underflow_low) begin
-      result_low = {sign, 31'd0};
+    end else if (stage_overflow_low) begin
+      result_low = {stage_sign, 8'hFF, 23'd0};
+    end else if (stage_underflow_low) begin
+      result_low = {stage_sign, 31'd0};
     end else begin
-      result_low = {sign, exponent_low, significand[13:0], 9'd0};
+      result_low = {stage_sign, stage_exponent_low, significand[13:0], 9'd0};
     end
   end
 
   always_comb begin
-    if (special) begin
+    if (stage_special) begin
       result_high = special_value;
-    end else if (overflow_high) begin
-      result_high = {sign, 8'hFF, 23'd0};
-    end else if (underflow_high) begin
-      result_high = {sign, 31'd0};
+    end else if (stage_overflow_high) begin
+      result_high = {stage_sign, 8'hFF, 23'd0};
+    end else if (stage_underflow_high) begin
+      result_high = {stage_sign, 31'd0};
     end else begin
-      result_high = {sign, exponent_high, significand[14:0], 8'd0};
+      result_high = {stage_sign, stage_exponent_high, significand[14:0], 8'd0};
     end
   end
 

@@ -9,15 +9,18 @@ module sge_reset_sync (
   output logic hold
 );
 
-  logic [5:1] stage;
+  logic [6:1] stage;
 
-  // Stages 1 to 3 synchronize, 4 and 5 delay
+  // Stages 1 to 3 synchronize, 4 to 6 delay
   always_ff @(posedge clk) begin
-    stage <= {stage[4:1], rst_n_in};
+    stage <= {stage[5:1], rst_n_in};
   end
 
-  assign logic_rst = !stage[3];
-  assign port_rst  = !(stage[2] && stage[4]);
-  assign hold      = !(&stage);
+  // Stage 1 feeds stage 2 alone, so the earliest warning of a reset, the
+  // hold, comes from stage 2, and the logic reset is taken from stage 4 to
+  // keep the hold two cycles ahead of it.
+  assign logic_rst = !stage[4];
+  assign port_rst  = !(stage[3] && stage[5]);
+  assign hold      = !(&stage[6:2]);
 
 endmodule

@@ -19,8 +19,8 @@ module sge_response
   output logic [2*TAG_BITS-1:0]        entry_tag,
   input  logic [1:0]                   entry_pending,
   output logic [1:0]                   entry_clear,
-  output logic [TAG_BITS-1:0]          lookup_tag,
-  input  logic [SLICES-1:0]            lookup_mask,
+  output logic [2*TAG_BITS-1:0]        lookup_tag,
+  input  logic [2*SLICES-1:0]          lookup_mask,
 
   // Tag table read port
   output logic                         table_read,
@@ -57,6 +57,8 @@ module sge_response
   logic                   select;
   logic                   any_head;
   logic                   selected_stale;
+  logic [TAG_BITS-1:0]    selected_tag;
+  logic [SLICES-1:0]      selected_mask;
   logic [SLICES-1:0]      credit_present;
   logic                   credits_ok;
   logic                   issue;
@@ -117,13 +119,18 @@ module sge_response
   assign any_head       = |head_valid;
   assign select         = (&head_valid) ? pointer : head_valid[1];
   assign selected_stale = head_stale[select];
-  assign lookup_tag     = head_tag[select];
+  assign selected_tag   = head_tag[select];
+
+  // Both heads look up their masks ahead of the selection, which keeps the
+  // 128-way lookup off the arbitration path into the credits.
+  assign lookup_tag    = {head_tag[1], head_tag[0]};
+  assign selected_mask = lookup_mask[SLICES*select +: SLICES];
 
   for (genvar s = 0; s < SLICES; s++) begin : gen_credit_present
     assign credit_present[s] = credit[s] != '0;
   end
 
-  assign credits_ok = &(credit_present | ~lookup_mask);
+  assign credits_ok = &(credit_present | ~selected_mask);
   assign issue      = any_head && !selected_stale && credits_ok;
   assign dropped    = any_head && selected_stale;
   assign popped     = issue || dropped;
@@ -140,7 +147,7 @@ module sge_response
 
   // Table read
   assign table_read      = issue;
-  assign table_read_addr = lookup_tag;
+  assign table_read_addr = selected_tag;
 
   // Walk-queue credits
   for (genvar s = 0; s < SLICES; s++) begin : gen_credit
@@ -148,7 +155,7 @@ module sge_response
       if (rst) begin
         credit[s] <= CREDIT_BITS'(WALK_DEPTH);
       end else begin
-        credit[s] <= credit[s] - CREDIT_BITS'(issue && lookup_mask[s]) + CREDIT_BITS'(walk_done[s]);
+        credit[s] <= credit[s] - CREDIT_BITS'(issue && selected_mask[s]) + CREDIT_BITS'(walk_done[s]);
       end
     end
   end
@@ -166,9 +173,9 @@ module sge_response
 
   always_ff @(posedge gated_clk) begin
     if (any_head) begin
-      stage_tag   <= lookup_tag;
+      stage_tag   <= selected_tag;
       stage_value <= head_value[select];
-      stage_mask  <= lookup_mask;
+      stage_mask  <= selected_mask;
     end
   end
 

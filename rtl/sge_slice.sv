@@ -138,8 +138,6 @@ module sge_slice
   index_t                 next_link;
 
   logic [ROW_BITS-1:0]    waiter_row;
-  logic [VALUE_BITS-1:0]  waiter_value;
-  logic [VALUE_BITS-1:0]  waiter_vector;
   logic                   waiter_move;
   logic [PROD_BITS-1:0]   product;
 
@@ -508,15 +506,16 @@ module sge_slice
 
   always_ff @(posedge gated_clk) begin
     if (walk_in_flight) begin
-      waiter_row    <= store_read_data[ROW_LSB +: ROW_BITS];
-      waiter_value  <= store_read_data[VALUE_LSB +: VALUE_BITS];
-      waiter_vector <= read_vector;
+      waiter_row <= store_read_data[ROW_LSB +: ROW_BITS];
     end
   end
 
+  // The multiplier's stage register is part of W, loaded with the row
   sge_bf16_mul u_mul (
-    .a       (waiter_value),
-    .b       (waiter_vector),
+    .clk     (gated_clk),
+    .load    (walk_in_flight),
+    .a       (store_read_data[VALUE_LSB +: VALUE_BITS]),
+    .b       (read_vector),
     .product (product)
   );
 

@@ -27,9 +27,9 @@ module sge_tag_pool
   output logic [1:0]          entry_pending,
   input  logic [1:0]          entry_clear,
 
-  // Mask lookup for arbitration
-  input  logic [6:0]          lookup_tag,
-  output logic [SLICES-1:0]   lookup_mask,
+  // Mask lookup for each port head
+  input  logic [13:0]         lookup_tag,
+  output logic [2*SLICES-1:0] lookup_mask,
 
   // Walk ends from the slices
   input  logic [SLICES-1:0]   walk_done,
@@ -138,7 +138,7 @@ module sge_tag_pool
   // Response lookup
   assign entry_pending[0] = pending[entry_tag[6:0]];
   assign entry_pending[1] = pending[entry_tag[13:7]];
-  assign lookup_mask      = mask[lookup_tag];
+  assign lookup_mask      = {mask[lookup_tag[13:7]], mask[lookup_tag[6:0]]};
 
   // Every tag free or waiting in the next-tag register
   always_comb begin

@@ -259,8 +259,8 @@ module sge_tb;
   int    cycle_limit = 100000;
 
   // Reset models from the pins
-  logic [5:1] core_stage         = '1;
-  logic [5:1] ctl_stage          = '1;
+  logic [6:1] core_stage         = '1;
+  logic [6:1] ctl_stage          = '1;
   logic       core_armed         = 1'b0;
   logic       ctl_armed          = 1'b0;
   logic       core_logic_reset   = 1'b1;
@@ -683,10 +683,10 @@ module sge_tb;
   function automatic void update_reset_models();
     logic was_reset;
     was_reset        = core_logic_reset;
-    core_stage       = {core_stage[4:1], core_rst_n};
-    core_logic_reset = !core_stage[3];
-    core_port_reset  = !(core_stage[2] && core_stage[4]);
-    if (core_stage == 5'd0) begin
+    core_stage       = {core_stage[5:1], core_rst_n};
+    core_logic_reset = !core_stage[4];
+    core_port_reset  = !(core_stage[3] && core_stage[5]);
+    if (core_stage == 6'd0) begin
       core_armed = 1'b1;
     end
     if (core_armed && was_reset && !core_logic_reset) begin
@@ -698,9 +698,9 @@ module sge_tb;
 
     if (ctl_clk) begin
       was_reset       = ctl_logic_reset;
-      ctl_stage       = {ctl_stage[4:1], ctl_rst_n};
-      ctl_logic_reset = !ctl_stage[3];
-      if (ctl_stage == 5'd0) begin
+      ctl_stage       = {ctl_stage[5:1], ctl_rst_n};
+      ctl_logic_reset = !ctl_stage[4];
+      if (ctl_stage == 6'd0) begin
         ctl_armed = 1'b1;
       end
       if (ctl_armed && was_reset && !ctl_logic_reset) begin
