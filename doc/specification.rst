@@ -376,7 +376,9 @@ other response is issued when every slice in the tag's mask has a
 walk-queue credit: it is popped, the credits are taken, and the tag table
 address is sampled at edge 1. Each head's slice mask is looked up in the tag
 pool in every cycle, whether it is picked or not, and the pick then selects
-one of the two masks. A response that is at the head in its first
+one of the two masks. The pool also gives, for each head, whether a slice in
+its mask has no credit at the start of the cycle, so the issue decision
+needs one bit of each lookup. A response that is at the head in its first
 cycle uses the pending test of that same cycle. When both ports test the same
 tag in one cycle, port 0 takes it and port 1's response is stale. Otherwise nothing
 happens in that cycle, and the other port is not tried. The round-robin
@@ -543,9 +545,17 @@ The gates near the root follow the data flow. Each stream's port FIFO has a
 gate beside the west edge, enabled from ``st_valid`` and ``st_ready`` at the
 pins. One gate covers the merge tree, enabled from its registered valids and
 occupancy. The coalescer, the tag pool, the response unit, each slice and
-the crossbar have one gate each. The tag pool's gate opens for a tag taken,
-closed, requested, answered or walked, so its 768 flip-flops stand still in
-idle. Each enable includes the domain's synchronized reset, so
+the crossbar have one gate each. A gate high in the tree is clocked about
+300 ps ahead of the registers behind it, so these enables are formed from
+registers with little logic after them, and each opens in every cycle in
+which one of its registers can change. The tag pool's gate opens while the
+next-tag register is empty, the root has a head, a request waits, a response
+is in its first cycle or a slice is not idle, so its 768 flip-flops stand
+still in idle. A slice's gate opens when the deal pointer names it and the
+root has a head, for a walk-queue push, or while the slice is busy. Every
+register behind a gate holds its value by its own enable, so a gate that
+opens in more cycles changes no result, and the testbench passes with every
+gate held open. Each enable includes the domain's synchronized reset, so
 the gated registers see the reset. Synthesis adds fine gates for register
 enables.
 

@@ -192,6 +192,7 @@ module sge
   logic [SLICES-1:0]            slice_free_low;
   logic [SLICES*INDEX_BITS-1:0] slice_prealloc;
   logic [SLICES-1:0]            deal_valid;
+  logic [SLICES-1:0]            deal_due;
   logic [ROW_BITS-1:0]          deal_row;
   logic [VALUE_BITS-1:0]        deal_value;
   logic                         open_tag_present;
@@ -201,7 +202,11 @@ module sge
   logic [2*TAG_BITS-1:0]        entry_tag;
   logic [1:0]                   entry_pending;
   logic [2*SLICES-1:0]          lookup_mask;
+  logic [1:0]                   lookup_blocked;
+  logic [SLICES-1:0]            credit_present;
   logic [1:0]                   entry_clear;
+  logic [1:0]                   entry_valid;
+  logic                         pool_wake;
   logic [SLICES-1:0]            walk_done;
   logic [SLICES*TAG_BITS-1:0]   walk_done_tag;
   logic                         all_free;
@@ -230,6 +235,7 @@ module sge
     .slice_free_low   (slice_free_low),
     .slice_prealloc   (slice_prealloc),
     .deal_valid       (deal_valid),
+    .deal_due         (deal_due),
     .deal_row         (deal_row),
     .deal_value       (deal_value),
     .open_tag_present (open_tag_present),
@@ -253,9 +259,12 @@ module sge
     .entry_tag        (entry_tag),
     .entry_pending    (entry_pending),
     .entry_clear      (entry_clear),
+    .credit_present   (credit_present),
     .lookup_mask      (lookup_mask),
+    .lookup_blocked   (lookup_blocked),
     .walk_done        (walk_done),
     .walk_done_tag    (walk_done_tag),
+    .wake             (pool_wake),
     .all_free         (all_free)
   );
 
@@ -318,7 +327,10 @@ module sge
     .entry_tag       (entry_tag),
     .entry_pending   (entry_pending),
     .entry_clear     (entry_clear),
+    .entry_valid     (entry_valid),
+    .credit_present  (credit_present),
     .lookup_mask     (lookup_mask),
+    .lookup_blocked  (lookup_blocked),
     .table_read      (table_read),
     .table_read_addr (table_read_addr),
     .table_read_data (table_read_data),
@@ -341,6 +353,7 @@ module sge
       .scan_en       (scan_en),
       .phase         (phase),
       .deal_valid    (deal_valid[s]),
+      .deal_due      (deal_due[s]),
       .deal_row      (deal_row),
       .deal_value    (deal_value),
       .accept        (slice_accept[s]),
@@ -386,6 +399,9 @@ module sge
 
   logic units_empty;
   logic drained;
+
+  // Tag pool wake, from registers of the units that drive the pool
+  assign pool_wake = root_valid || vreq_valid || (|entry_valid) || !(&slice_idle);
 
   assign units_empty = (&stream_empty) && tree_empty && !open_tag_present && !vreq_valid && all_free
                     && response_empty && (&slice_idle) && xbar_empty;

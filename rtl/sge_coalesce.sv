@@ -37,6 +37,7 @@ module sge_coalesce
   input  logic [SLICES-1:0]   slice_free_low,
   input  logic [SLICES*8-1:0] slice_prealloc,
   output logic [SLICES-1:0]   deal_valid,
+  output logic [SLICES-1:0]   deal_due,
   output logic [23:0]         deal_row,
   output logic [15:0]         deal_value,
 
@@ -114,6 +115,7 @@ module sge_coalesce
   assign root_pop     = pop_marker || deal;
   assign take_tag     = open_new;
   assign deal_valid   = deal ? deal_slice : '0;
+  assign deal_due     = root_valid ? deal_slice : '0;
   assign deal_row     = root_head.row;
   assign deal_value   = root_head.value;
   assign nz_taken     = deal;

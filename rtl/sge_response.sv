@@ -19,8 +19,11 @@ module sge_response
   output logic [2*TAG_BITS-1:0]        entry_tag,
   input  logic [1:0]                   entry_pending,
   output logic [1:0]                   entry_clear,
+  output logic [1:0]                   entry_valid,
   output logic [2*TAG_BITS-1:0]        lookup_tag,
+  output logic [SLICES-1:0]            credit_present,
   input  logic [2*SLICES-1:0]          lookup_mask,
+  input  logic [1:0]                   lookup_blocked,
 
   // Tag table read port
   output logic                         table_read,
@@ -59,7 +62,6 @@ module sge_response
   logic                   selected_stale;
   logic [TAG_BITS-1:0]    selected_tag;
   logic [SLICES-1:0]      selected_mask;
-  logic [SLICES-1:0]      credit_present;
   logic                   credits_ok;
   logic                   issue;
   logic                   dropped;
@@ -90,6 +92,7 @@ module sge_response
   assign check_stale[0] = !entry_pending[0];
   assign check_stale[1] = !entry_pending[1] || (check_valid[0] && check_tag[0] == check_tag[1]);
   assign entry_clear    = check_valid & ~check_stale;
+  assign entry_valid    = check_valid;
 
   // Port FIFOs
   for (genvar p = 0; p < 2; p++) begin : gen_port
@@ -130,7 +133,7 @@ module sge_response
     assign credit_present[s] = credit[s] != '0;
   end
 
-  assign credits_ok = &(credit_present | ~selected_mask);
+  assign credits_ok = !lookup_blocked[select];
   assign issue      = any_head && !selected_stale && credits_ok;
   assign dropped    = any_head && selected_stale;
   assign popped     = issue || dropped;

@@ -15,6 +15,7 @@ module sge_slice
 
   // Deal from the coalescer
   input  logic        deal_valid,
+  input  logic        deal_due,
   input  logic [23:0] deal_row,
   input  logic [15:0] deal_value,
   output logic        accept,
@@ -158,7 +159,7 @@ module sge_slice
 
   sge_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (rst || deal_valid || walk_push || busy),
+    .enable      (rst || deal_due || walk_push || busy),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

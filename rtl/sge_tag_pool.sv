@@ -29,11 +29,16 @@ module sge_tag_pool
 
   // Mask lookup for each port head
   input  logic [13:0]         lookup_tag,
+  input  logic [SLICES-1:0]   credit_present,
   output logic [2*SLICES-1:0] lookup_mask,
+  output logic [1:0]          lookup_blocked,
 
   // Walk ends from the slices
   input  logic [SLICES-1:0]   walk_done,
   input  logic [SLICES*7-1:0] walk_done_tag,
+
+  // Clock gate wake from the units around the pool
+  input  logic                wake,
 
   // Status
   output logic                all_free
@@ -45,6 +50,7 @@ module sge_tag_pool
   logic [SLICES-1:0] remaining [TAGS];
   logic [TAGS-1:0]   freed;
   logic [TAGS-1:0]   held;
+  logic [TAGS-1:0]   blocked;
   logic [6:0]        lowest_tag;
   logic              any_free;
   logic              load;
@@ -73,7 +79,10 @@ module sge_tag_pool
   assign load = !next_tag_valid || take_tag;
 
   // Pool clock gate
-  assign gate_enable = rst || load || close_valid || request_sent || (|entry_clear) || (|walk_done);
+  // The gate opens from registered terms only, because it sits high in the
+  // clock tree. The wake covers every take, close, request, entry and walk
+  // end of the cycle, and an empty next-tag register covers its load.
+  assign gate_enable = rst || !next_tag_valid || wake;
 
   sge_clock_gate u_gate (
     .clk         (clk),
@@ -139,6 +148,16 @@ module sge_tag_pool
   assign entry_pending[0] = pending[entry_tag[6:0]];
   assign entry_pending[1] = pending[entry_tag[13:7]];
   assign lookup_mask      = {mask[lookup_tag[13:7]], mask[lookup_tag[6:0]]};
+
+  // Each tag's credit test is made before the lookup, so that the issue
+  // decision needs a one-bit lookup and not the whole mask.
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      blocked[t] = |(mask[t] & ~credit_present);
+    end
+  end
+
+  assign lookup_blocked = {blocked[lookup_tag[13:7]], blocked[lookup_tag[6:0]]};
 
   // Every tag free or waiting in the next-tag register
   always_comb begin
