@@ -6,7 +6,7 @@
 
 .PHONY: help
 help:
-	@echo "targets: macros synth floorplan place check-floorplan cts route final clean-flow"
+	@echo "targets: macros synth floorplan place check-floorplan cts route final views signoff clean-flow"
 
 # ----------------------------------------------------------------------------
 # Physical flow
@@ -57,4 +57,4 @@ check-floorplan-fail:
 	grep -Eq "^FAIL +bank column east" build/checks/own-fail/floorplan.log
 	@echo "check_floorplan: failed as expected on the flipped bank column"
 
-ci: bench mutants coverage workload check-reset check-own-fail place early check-floorplan check-floorplan-fail check-vt check-waiter-path
+ci: bench mutants coverage workload check-reset check-own-fail place early check-floorplan check-floorplan-fail check-chains-fail check-vt check-waiter-path

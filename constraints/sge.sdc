@@ -46,6 +46,12 @@ if {$sge_mode eq "scan_shift"} {
     set_case_analysis 1 [get_ports scan_en]
 }
 
+# Sign-off holds scan_en low in functional mode. The flow leaves it free,
+# so that the shift paths get hold repair in the functional session.
+if {$sge_mode eq "func" && [info exists ::SIGNOFF_MODE]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # ----------------------------------------------------------------------------
 # Port groups
 # ----------------------------------------------------------------------------
@@ -77,8 +83,12 @@ set data_inputs  [concat $stream_inputs $vector_inputs $product_inputs $axi_inpu
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y $clock_ports
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $data_inputs $reset_ports]
+# Timing views are written without drivers, which the model would
+# otherwise count into every arc.
+if {![info exists ::sge_views]} {
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y $clock_ports
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $data_inputs $reset_ports]
+}
 
 set_load 8 $vector_outputs
 set_load 4 [concat $stream_outputs $product_outputs $axi_outputs $scan_outputs]
@@ -132,18 +142,30 @@ if {$sge_mode eq "func"} {
     set_output_delay {*}$core_outside -max 455 $scan_outputs
     set_output_delay {*}$core_outside -min 0   $scan_outputs
 } else {
-    set core_inputs  [concat $stream_inputs $vector_inputs $product_inputs $scan_inputs $reset_ports]
-    set core_outputs [concat $stream_outputs $vector_outputs $product_outputs $scan_outputs]
+    # The last chain shifts on ctl_clk, the others on core_clk
+    set ctl_scan_input  [get_ports {scan_in[15]}]
+    set ctl_scan_output [get_ports {scan_out[15]}]
+    set core_scan_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+                                      scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
+                                      scan_in[12] scan_in[13] scan_in[14]}]
+    set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+                                      scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+                                      scan_out[12] scan_out[13] scan_out[14]}]
+
+    set core_inputs  [concat $stream_inputs $vector_inputs $product_inputs $core_scan_inputs $reset_ports]
+    set core_outputs [concat $stream_outputs $vector_outputs $product_outputs $core_scan_outputs]
+    set ctl_inputs   [concat $axi_inputs $ctl_scan_input]
+    set ctl_outputs  [concat $axi_outputs $ctl_scan_output]
 
     set_input_delay  {*}$core_outside -max 4000 $core_inputs
     set_input_delay  {*}$core_outside -min 0    $core_inputs
     set_output_delay {*}$core_outside -max 4000 $core_outputs
     set_output_delay {*}$core_outside -min 0    $core_outputs
 
-    set_input_delay  {*}$ctl_outside  -max 4000 $axi_inputs
-    set_input_delay  {*}$ctl_outside  -min 0    $axi_inputs
-    set_output_delay {*}$ctl_outside  -max 4000 $axi_outputs
-    set_output_delay {*}$ctl_outside  -min 0    $axi_outputs
+    set_input_delay  {*}$ctl_outside  -max 4000 $ctl_inputs
+    set_input_delay  {*}$ctl_outside  -min 0    $ctl_inputs
+    set_output_delay {*}$ctl_outside  -max 4000 $ctl_outputs
+    set_output_delay {*}$ctl_outside  -min 0    $ctl_outputs
 }
 
 # ----------------------------------------------------------------------------

@@ -77,8 +77,42 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Flops become scan flops once the floorplan is made, and the chains are
+# stitched by location after global placement.
+export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SGE_PORT_BUFFER       = BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SGE_SDC_FILE           = $(PROJECT_ROOT)/constraints/sge.sdc
+export SGE_CLOCK_REPORT       = $(PROJECT_ROOT)/scripts/clock_report.tcl
+export SGE_BALANCE_BUFFER     = BUFx4_ASAP7_75t_L
+
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Final report and GDS
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_post.tcl
+
+# The register file views carry no layout
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : physical flow targets through placement
+# flow.mk : physical flow targets from synthesis to hand-off
 # ============================================================================
 
 NUM_CORES := 8
@@ -11,8 +11,11 @@ FLOW_WORK    = $(abspath $(FLOW_DIR))
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/sge/base
 
 # The platform assigns DONT_USE_CELLS itself, so the list is given on the
-# command line. DFFHQx4 has no scan twin and is kept out of mapping.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# command line. DFFHQx4 has no scan twin and is kept out of mapping. Scan
+# flops are kept out of synthesis only, so that the resizer can size them
+# once they replace the plain flops.
+DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+DONT_USE_SYNTH = $(DONT_USE) SDF*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -22,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: macros synth floorplan place check-floorplan cts route final clean-flow
+.PHONY: macros synth floorplan place check-floorplan cts route final views signoff clean-flow
 
 # Macro set
 macros: $(MACRO_DIR)/macros.txt
@@ -32,7 +35,7 @@ $(MACRO_DIR)/macros.txt: scripts/macro_set.tcl
 
 # Stages
 synth: macros
-	$(ORFS) synth
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
 
 floorplan: synth
 	$(ORFS) floorplan
@@ -48,9 +51,83 @@ check-floorplan:
 	PLACED_DB=$(FLOW_RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk \
 	    openroad -no_init -exit scripts/check_floorplan.tcl
 
-cts route final:
-	@echo "$@: not yet in the flow"
-	@exit 1
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) final
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR = build/handoff
+FLOW_VARS   = $(FLOW_WORK)/objects/asap7/sge/base/vars.tcl
+
+VIEW_SESSION = VIEW_VARS=$(FLOW_VARS) VIEW_SDC=$(abspath constraints/sge.sdc) \
+	openroad -no_init -no_splash -exit $(abspath flow/views.tcl)
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/sge,.gds .lef _slow.lib _fast.lib .v .spef .sdc)
+
+views: $(HANDOFF_VIEWS)
+
+$(HANDOFF_VIEWS): $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_VARS): $(FLOW_RESULTS)/6_final.gds
+	$(ORFS) vars
+
+$(HANDOFF_DIR)/sge.gds:
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+$(HANDOFF_DIR)/sge.v:
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.v $@
+
+$(HANDOFF_DIR)/sge.spef:
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.spef $@
+
+$(HANDOFF_DIR)/sge.sdc:
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.sdc $@
+
+$(HANDOFF_DIR)/sge.lef: $(FLOW_VARS)
+	mkdir -p $(@D)
+	VIEW=lef VIEW_OUTPUT=$(abspath $@) $(VIEW_SESSION) > $(@D)/sge_lef.log
+
+$(HANDOFF_DIR)/sge_%.lib: $(FLOW_VARS)
+	mkdir -p $(@D)
+	VIEW=lib VIEW_CORNER=$* VIEW_OUTPUT=$(abspath $@) $(VIEW_SESSION) > $(@D)/sge_$*.log
+
+# The GDS comes with the final stage
+$(FLOW_RESULTS)/6_final.gds:
+	$(MAKE) final
+
+# Picture of the routed block for the run records
+.PHONY: layout-picture
+layout-picture: $(FLOW_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/layout_picture.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/layout.png
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole level from a clean flow folder, then sign-off and the project's
+# own checks on the final layout. Both run, and either failure fails.
+SIGNOFF_OUT = build/signoff/sge
+
+signoff:
+	rm -rf $(FLOW_WORK) $(HANDOFF_DIR)
+	$(MAKE) views
+	status=0; \
+	signoff run signoff/sge.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k check-floorplan checks CHECK_DB=$(FLOW_RESULTS)/6_final.odb \
+	    CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

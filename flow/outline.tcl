@@ -6,10 +6,15 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # Synthesized area
+# Flops are counted at the size of their scan twins, which replace them
+# once the floorplan is made.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^DFFHQN(x[123])_(ASAP7_75t_[A-Z]+)$} [$master getName] -> size flavour]} {
+        set master [[ord::get_db] findMaster "SDFH${size}_$flavour"]
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($units * $units)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]

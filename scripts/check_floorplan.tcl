@@ -496,4 +496,245 @@ group "signal layers" {
         [expr {$routed ? "$routed routed nets, wires not checked here" : "signals limited to [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], no wiring yet"}]
 }
 
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set chain_count   16
+set chain_limit   700
+set chain_clocks  [concat [lrepeat 15 core_clk] ctl_clk]
+
+proc repeater {inst} {
+    return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# SI pins and scan_out ports fed by a net, through buffers and inverters
+proc scan_stops {net} {
+    set stops   {}
+    set pending [list $net]
+    set seen    {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend stops [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend stops [list flop $inst]
+            } elseif {[repeater $inst]} {
+                lappend pending [output_net $inst]
+            }
+        }
+    }
+    return $stops
+}
+
+# Clock port behind a clock pin, through buffers, inverters and gates
+set clock_of_net {}
+proc clock_port {net} {
+    set start $net
+    if {[dict exists $::clock_of_net $start]} {
+        return [dict get $::clock_of_net $start]
+    }
+    set port ""
+    for {set depth 0} {$depth < 64 && $net ne "NULL" && $port eq ""} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set port [$bterm getName]
+            }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$port ne "" || $driver eq "NULL"} {
+            break
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[repeater $driver]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    dict set ::clock_of_net $start $port
+    return $port
+}
+
+# Trace from every scan_in port
+set chains     {}
+set chain_ends {}
+set chained    {}
+group "scan chains" {
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+            continue
+        }
+        set flops {}
+        set net   [$bterm getNet]
+        set end   ""
+        while {$end eq ""} {
+            set stops [scan_stops $net]
+            if {[llength $stops] != 1} {
+                set end "a [expr {[llength $stops] ? {fork} : {break}}] after [llength $flops] flops"
+                break
+            }
+            lassign [lindex $stops 0] kind stop
+            if {$kind eq "port"} {
+                set end $stop
+                break
+            }
+            if {[dict exists $chained $stop]} {
+                set end "a loop at [clean [$stop getName]]"
+                break
+            }
+            dict set chained $stop $index
+            lappend flops $stop
+            set net [output_net $stop]
+        }
+        dict set chains     $index $flops
+        dict set chain_ends $index $end
+    }
+}
+
+group "chain count" {
+    set broken {}
+    for {set index 0} {$index < $chain_count} {incr index} {
+        if {![dict exists $chain_ends $index]} {
+            lappend broken "no scan_in\[$index\]"
+        } elseif {[dict get $chain_ends $index] ne "scan_out\[$index\]"} {
+            lappend broken "chain $index ends in [dict get $chain_ends $index]"
+        }
+    }
+    set whole [expr {$chain_count - [llength $broken]}]
+    item "chain count" [expr {![llength $broken] && [dict size $chains] == $chain_count}] \
+        [expr {[llength $broken] ? [join [lrange $broken 0 3] ", "] : "$whole of [dict size $chains] chains whole, scan_in\[N\] to scan_out\[N\], target $chain_count"}]
+}
+
+group "chain length" {
+    set longest 0
+    set longest_index -
+    dict for {index flops} $chains {
+        if {[llength $flops] > $longest} {
+            set longest [llength $flops]
+            set longest_index $index
+        }
+    }
+    item "chain length" [expr {$longest > 0 && $longest <= $chain_limit}] \
+        "longest chain $longest_index with $longest flops, limit $chain_limit"
+}
+
+group "chain domain" {
+    set problems {}
+    set on_clock {}
+    dict for {index flops} $chains {
+        set ports {}
+        foreach flop $flops {
+            dict incr ports [clock_port [[$flop findITerm CLK] getNet]]
+        }
+        set expected [lindex $chain_clocks $index]
+        if {[dict keys $ports] ne [list $expected]} {
+            lappend problems "chain $index on [join [lmap {port count} $ports {format "%s (%d)" [expr {$port eq "" ? "no port" : $port}] $count}] { and }], target $expected"
+        }
+        dict incr on_clock [join [dict keys $ports] +]
+    }
+    item "chain domain" [expr {![llength $problems] && [dict size $chains] == $chain_count}] \
+        [expr {[llength $problems] ? [join [lrange $problems 0 3] ", "] : "chains by clock: $on_clock"}]
+}
+
+group "scan coverage" {
+    set scan_flops 0
+    set unchained  {}
+    set plain      {}
+    set kept       {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        set name   [clean [$inst getName]]
+        if {[string match SDF* $master]} {
+            incr scan_flops
+            if {![dict exists $chained $inst]} {
+                lappend unchained $name
+            }
+        } elseif {[regexp {^(ASYNC_)?DFF} $master]} {
+            if {[regexp {^u_(core|ctl)_reset\.stage\[[123]\]} $name]} {
+                lappend kept $inst
+            } else {
+                lappend plain $name
+            }
+        }
+    }
+
+    set problems {}
+    if {[llength $unchained]} {
+        lappend problems "[llength $unchained] scan flops in no chain ([join [lrange $unchained 0 2] {, }])"
+    }
+    if {[llength $plain]} {
+        lappend problems "[llength $plain] plain flops outside the synchronizers ([join [lrange $plain 0 2] {, }])"
+    }
+    if {[llength $kept] != 6} {
+        lappend problems "[llength $kept] plain synchronizer stages, target 6"
+    }
+    foreach inst $kept {
+        if {[llength [scan_stops [output_net $inst]]]} {
+            lappend problems "[clean [$inst getName]] feeds a chain"
+        }
+    }
+    item "scan coverage" [expr {![llength $problems] && $scan_flops > 0}] \
+        [expr {[llength $problems] ? [join $problems ", "] : "$scan_flops scan flops each in one chain, [llength $kept] synchronizer stages plain and unchained"}]
+}
+
+group "scan enable" {
+    set enable_nets {}
+    set pending [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $enable_nets $net]} {
+            continue
+        }
+        dict set enable_nets $net 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                lappend pending [output_net $inst]
+            }
+        }
+    }
+
+    set pins  {}
+    set wrong {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(SDF|ICG)} [[$inst getMaster] getName] kind]} {
+            continue
+        }
+        dict incr pins $kind
+        if {![dict exists $enable_nets [[$inst findITerm SE] getNet]]} {
+            lappend wrong [clean [$inst getName]]
+        }
+    }
+    item "scan enable" [expr {![llength $wrong] && [dict exists $pins SDF] && [dict exists $pins ICG]}] \
+        [expr {[llength $wrong] ? "[llength $wrong] SE pins off scan_en ([join [lrange $wrong 0 2] {, }])" : "[dict get $pins SDF] flop and [dict get $pins ICG] clock gate SE pins on scan_en"}]
+}
+
 finish

@@ -68,3 +68,22 @@ check-own-fail: macros
 	    --override $(CASES)/reset_x/sge_clock_gate.sv)
 	$(call expect_failure,scan_sim,scripts/scan_sim $(CASES)/scan/sge_scan.v $(CASES)/scan/chains_bad.txt \
 	    --build $(CHECKS_DIR)/own-fail/scan)
+
+# ----------------------------------------------------------------------------
+# Scan chains on a crossed domain
+# ----------------------------------------------------------------------------
+
+.PHONY: check-chains-fail
+
+check-chains-fail:
+	mkdir -p $(CHECKS_DIR)/own-fail
+	PLACED_DB=$(CHECK_DB) FAULT_DB=$(CHECKS_DIR)/own-fail/cross_domain.odb \
+	    $(OPENROAD_CHECK) $(CASES)/scan_chains/cross_domain.tcl
+	if PLACED_DB=$(CHECKS_DIR)/own-fail/cross_domain.odb FLOORPLAN_DB=$(dir $(CHECK_DB))2_floorplan.odb \
+	    FLOW_CONFIG=flow/config.mk $(OPENROAD_CHECK) scripts/check_floorplan.tcl \
+	    > $(CHECKS_DIR)/own-fail/chains.log 2>&1; then \
+	    echo "check_floorplan: passed on its bad input"; exit 1; \
+	fi
+	grep -Eq "^FAIL +chain domain +chain 15 on core_clk \(1\) and ctl_clk" $(CHECKS_DIR)/own-fail/chains.log
+	@grep -E "^(FAIL|PASS) +(chain|scan)" $(CHECKS_DIR)/own-fail/chains.log
+	@echo "check_floorplan: failed as expected on a core_clk flop in the ctl_clk chain"

@@ -41,7 +41,26 @@ model = ["macros/fakeregfile_128x64.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["prod_value[0]", "prod_value[1]", "prod_value[2]", "prod_value[3]", "prod_value[4]", "prod_value[5]", "prod_value[6]", "prod_value[7]", "prod_value[32]", "prod_value[33]", "prod_value[34]", "prod_value[35]", "prod_value[36]", "prod_value[37]", "prod_value[38]", "prod_value[39]", "prod_value[64]", "prod_value[65]", "prod_value[66]", "prod_value[67]", "prod_value[68]", "prod_value[69]", "prod_value[70]", "prod_value[71]", "prod_value[96]", "prod_value[97]", "prod_value[98]", "prod_value[99]", "prod_value[100]", "prod_value[101]", "prod_value[102]", "prod_value[103]"]
+reason = "a BF16 product has a 16-bit significand, so the low eight fraction bits of each FP32 product are always zero"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY and SLVERR, whose low response bit is zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awprot", "s_axi_arprot", "s_axi_wdata[1]", "s_axi_wdata[2]", "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "protection is not checked, and every writable register field lies in bit 0 of its word"
 
 # ----------------------------------------------------------------------------
 # Crossings
@@ -53,9 +72,86 @@ from   = ["core_rst_n", "ctl_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each synchronized by three flip-flops in its own domain"
 
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ctl_rst_n"]
+modes  = ["scan_shift"]
+reason = "the synchronizer stages are plain flops outside every chain, so shift leaves the reset path as in functional mode"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
 [power]
 workload = "test=workload"
+
+# Feed points stand for a flip-chip bump array with a 50 um pitch, rows of
+# VDD and VSS pads 25 um apart. Each 16 um pad feeds the M9 straps of its
+# rail that pass under it, at its centre and 6 um above and below.
+sources.VDD = [
+    ["M9", 19.98, 26.00],
+    ["M9", 19.98, 32.00],
+    ["M9", 19.98, 38.00],
+    ["M9", 19.98, 76.00],
+    ["M9", 19.98, 82.00],
+    ["M9", 19.98, 88.00],
+    ["M9", 19.98, 126.00],
+    ["M9", 19.98, 132.00],
+    ["M9", 19.98, 138.00],
+    ["M9", 30.78, 26.00],
+    ["M9", 30.78, 32.00],
+    ["M9", 30.78, 38.00],
+    ["M9", 30.78, 76.00],
+    ["M9", 30.78, 82.00],
+    ["M9", 30.78, 88.00],
+    ["M9", 30.78, 126.00],
+    ["M9", 30.78, 132.00],
+    ["M9", 30.78, 138.00],
+    ["M9", 73.98, 26.00],
+    ["M9", 73.98, 32.00],
+    ["M9", 73.98, 38.00],
+    ["M9", 73.98, 76.00],
+    ["M9", 73.98, 82.00],
+    ["M9", 73.98, 88.00],
+    ["M9", 73.98, 126.00],
+    ["M9", 73.98, 132.00],
+    ["M9", 73.98, 138.00],
+]
+sources.VSS = [
+    ["M9", 25.38, 1.50],
+    ["M9", 25.38, 7.00],
+    ["M9", 25.38, 13.00],
+    ["M9", 25.38, 51.00],
+    ["M9", 25.38, 57.00],
+    ["M9", 25.38, 63.00],
+    ["M9", 25.38, 101.00],
+    ["M9", 25.38, 107.00],
+    ["M9", 25.38, 113.00],
+    ["M9", 25.38, 151.00],
+    ["M9", 25.38, 157.00],
+    ["M9", 25.38, 162.50],
+    ["M9", 68.58, 1.50],
+    ["M9", 68.58, 7.00],
+    ["M9", 68.58, 13.00],
+    ["M9", 68.58, 51.00],
+    ["M9", 68.58, 57.00],
+    ["M9", 68.58, 63.00],
+    ["M9", 68.58, 101.00],
+    ["M9", 68.58, 107.00],
+    ["M9", 68.58, 113.00],
+    ["M9", 68.58, 151.00],
+    ["M9", 68.58, 157.00],
+    ["M9", 68.58, 162.50],
+    ["M9", 79.38, 1.50],
+    ["M9", 79.38, 7.00],
+    ["M9", 79.38, 13.00],
+    ["M9", 79.38, 51.00],
+    ["M9", 79.38, 57.00],
+    ["M9", 79.38, 63.00],
+    ["M9", 79.38, 101.00],
+    ["M9", 79.38, 107.00],
+    ["M9", 79.38, 113.00],
+    ["M9", 79.38, 151.00],
+    ["M9", 79.38, 157.00],
+    ["M9", 79.38, 162.50],
+]

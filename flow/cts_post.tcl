@@ -1,0 +1,191 @@
+# ============================================================================
+# cts_post.tcl : memories on the tree, clock balance and repair
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Nets of a tree below its root, found through buffers only, so that no
+# clock gate or inversion lies between the port and the net
+proc tree_nets {root} {
+    set found   {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net     [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Clock arrival at a net's driver in ps at the slow corner, midway between
+# early and late, or nothing for the port's own net
+proc net_arrival {net clock} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+            if {[dict exists $times $clock slow]} {
+                return [expr {[dict get $times $clock slow] * 1e12}]
+            }
+        }
+    }
+    return ""
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    return [list [$box xMin] [$box yMin]]
+}
+
+# ----------------------------------------------------------------------------
+# Memory clock pins
+# ----------------------------------------------------------------------------
+
+# Each pin gets a buffer of its own, driven from the tree net whose
+# arrival is nearest the mean register arrival less the buffer and its wire
+# (95 ps measured on this block), so that the memories are clocked with the
+# registers that feed them. The buffer sits at that net's driver and keeps
+# the memory's pin and wire off the trunk. Drivers beyond 40 um cost 2 ps a
+# micron. Parasitics are estimated with propagated clocks first, because
+# the estimate leaves ideal clock nets without wires.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set reach        [expr {40 * $units}]
+set buffer_delay 95.0
+set buffer_cell  [[ord::get_db] findMaster $::env(SGE_BALANCE_BUFFER)]
+set targets      [dict create]
+set index        0
+foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin_name port
+    if {![dict exists $targets $port]} {
+        dict set targets $port [expr {[mean_clock_arrival $port slow] - $buffer_delay}]
+    }
+    set target [dict get $targets $port]
+    set iterm  [[$block findInst $inst_name] findITerm $pin_name]
+    set box    [$iterm getBBox]
+    set pin_x  [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y  [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best   NULL
+    set best_cost 0
+    foreach net [tree_nets [[$block findBTerm $port] getNet]] {
+        set arrival [net_arrival $net $port]
+        if {$arrival eq ""} {
+            continue
+        }
+        lassign [driver_location $net] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set cost [expr {abs($arrival - $target) + 2.0 * max($distance - $reach, 0) / $units}]
+        if {$best eq "NULL" || $cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+            set best_arrival $arrival
+            set best_x $x
+            set best_y $y
+        }
+    }
+    if {$best eq "NULL"} {
+        error "cts_post.tcl: no net of $port for $inst_name/$pin_name"
+    }
+
+    set buffer [odb::dbInst_create $block $buffer_cell memory_clock_buffer_$index]
+    set memory_net [odb::dbNet_create $block memory_clock_$index]
+    $memory_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $memory_net
+    $iterm connect $memory_net
+    $buffer setLocation $best_x $best_y
+    $buffer setPlacementStatus PLACED
+    incr index
+    utl::report [format "Memory clock %s/%s from %s at %.1f ps, target %.1f ps" \
+        [string map {\\ {}} $inst_name] $pin_name [$best getName] $best_arrival $target]
+}
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock balance
+# ----------------------------------------------------------------------------
+
+# ctl_clk has a few dozen registers against the core's thousands, so its
+# tree is much shorter. Buffers at its root bring its mean register
+# arrival up to the core's at the slow corner, because the two clocks are
+# timed as one synchronous family.
+set root_net [[$block findBTerm ctl_clk] getNet]
+set root_box [[lindex [$root_net getBTerms] 0] getBBox]
+set root_x   [expr {double([$root_box xMin]) / $units}]
+set root_y   [expr {double([[$block getCoreArea] yMin]) / $units + 0.5}]
+
+set core_mean [mean_clock_arrival core_clk slow]
+set ctl_mean  [mean_clock_arrival ctl_clk slow]
+utl::report [format "Clock balance: core_clk %.1f ps, ctl_clk %.1f ps before" $core_mean $ctl_mean]
+
+# Each round adds the buffers that the last stage delay calls for. Later
+# buffers drive less than the first, so the delay is measured each round.
+proc balance_buffer {net x y index} {
+    insert_buffer -buffer_cell $::env(SGE_BALANCE_BUFFER) -net $net -location [list $x $y] \
+        -buffer_name ctl_clk_balance_$index -net_name ctl_clk_balance_$index
+}
+
+set count 0
+set stage_delay 25.0
+for {set round 0} {$round < 4} {incr round} {
+    set gap [expr {$core_mean - $ctl_mean}]
+    if {$gap < max(0.5 * $stage_delay, 5.0)} {
+        break
+    }
+    set needed [expr {max(1, min(round($gap / $stage_delay), 40 - $count))}]
+    for {set index 0} {$index < $needed} {incr index} {
+        balance_buffer [$root_net getName] $root_x $root_y $count
+        incr count
+    }
+    estimate_parasitics -placement
+    set previous $ctl_mean
+    set ctl_mean [mean_clock_arrival ctl_clk slow]
+    set stage_delay [expr {max(($ctl_mean - $previous) / $needed, 1.0)}]
+    utl::report [format "Clock balance: %d buffers, %.1f ps a stage, ctl_clk %.1f ps" $needed $stage_delay $ctl_mean]
+}
+utl::report [format "Clock balance: core_clk %.1f ps, ctl_clk %.1f ps after %d buffers" \
+    $core_mean $ctl_mean $count]
+
+# ----------------------------------------------------------------------------
+# Constraints with the tree, repair
+# ----------------------------------------------------------------------------
+
+source $::env(SGE_SDC_FILE)
+
+# Sign-off holds scan_en low in functional mode, and the flow leaves it
+# free so that shift paths get hold repair. Its setup paths through the
+# enable tree would only grow that tree, so they are cut here.
+set_false_path -setup -from [get_ports scan_en]
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+
+set ::clock_report_file 4_cts_clock.txt
+source $::env(SGE_CLOCK_REPORT)
