@@ -173,9 +173,11 @@ if {$sge_mode eq "func"} {
 # ----------------------------------------------------------------------------
 
 # Both resets are asserted and released asynchronously at the pins and reach
-# only the first stage of their synchronizer. Their paths are held to one
-# period of the receiving clock, without clock latency, and have no hold
-# requirement because the synchronizer resolves any arrival.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay $ctl_period  -ignore_clock_latency -from [get_ports ctl_rst_n]
+# only the first stage of their synchronizer. Their paths are held to two
+# periods of the receiving clock, without capture latency, and have no hold
+# requirement because the synchronizer resolves any arrival. The launch
+# carries the input delay and the register tree's mean latency that the
+# input delay is referred to, so one period would leave the pin no time.
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay [expr {2 * $ctl_period}]  -ignore_clock_latency -from [get_ports ctl_rst_n]
 set_false_path -hold -from $reset_ports

@@ -90,6 +90,10 @@ export SGE_PORT_BUFFER       = BUFx2_ASAP7_75t_L
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# Levels are balanced across the clock gates, because the root gates of
+# the slices and the tag pool carry fine gates of their own below them.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels
+
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -59,9 +59,11 @@ proc driver_location {net} {
 # ----------------------------------------------------------------------------
 
 # Each pin gets a buffer of its own, driven from the tree net whose
-# arrival is nearest the mean register arrival less the buffer and its wire
-# (95 ps measured on this block), so that the memories are clocked with the
-# registers that feed them. The buffer sits at that net's driver and keeps
+# arrival is nearest the mean arrival of the registers that feed the
+# memory's inputs, less the buffer and its wire (95 ps measured on this
+# block). The slices' registers sit deeper in the tree than the mean
+# register, and a memory clocked with the mean register missed setup at its
+# write data by 95 ps. The buffer sits at that net's driver and keeps
 # the memory's pin and wire off the trunk. Drivers beyond 40 um cost 2 ps a
 # micron. Parasitics are estimated with propagated clocks first, because
 # the estimate leaves ideal clock nets without wires.
@@ -69,17 +71,32 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+proc feeding_arrival {inst_name clock} {
+    mean_clock_arrival $clock slow
+    set inputs [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"]
+    set times {}
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {[dict exists $arrival $clock slow]} {
+            lappend times [expr {[dict get $arrival $clock slow] * 1e12}]
+        }
+    }
+    if {![llength $times]} {
+        error "cts_post.tcl: no register of $clock feeds $inst_name"
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
 set reach        [expr {40 * $units}]
 set buffer_delay 95.0
 set buffer_cell  [[ord::get_db] findMaster $::env(SGE_BALANCE_BUFFER)]
-set targets      [dict create]
 set index        0
 foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin_name port
-    if {![dict exists $targets $port]} {
-        dict set targets $port [expr {[mean_clock_arrival $port slow] - $buffer_delay}]
-    }
-    set target [dict get $targets $port]
+    set target [expr {[feeding_arrival $inst_name $port] - $buffer_delay}]
     set iterm  [[$block findInst $inst_name] findITerm $pin_name]
     set box    [$iterm getBBox]
     set pin_x  [expr {([$box xMin] + [$box xMax]) / 2}]

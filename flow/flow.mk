@@ -13,9 +13,12 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/sge/base
 # The platform assigns DONT_USE_CELLS itself, so the list is given on the
 # command line. DFFHQx4 has no scan twin and is kept out of mapping. Scan
 # flops are kept out of synthesis only, so that the resizer can size them
-# once they replace the plain flops.
-DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
-DONT_USE_SYNTH = $(DONT_USE) SDF*
+# once they replace the plain flops. The platform's *xp* pattern is written
+# out without the HB delay cells, which hold repair then uses in place of
+# chains of buffers.
+XP_CELLS       = A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+DONT_USE       = *x1p*_ASAP7* $(XP_CELLS) ICG* DFFHQx4*
+DONT_USE_SYNTH = $(DONT_USE) SDF* HB*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
