@@ -376,9 +376,9 @@ other response is issued when every slice in the tag's mask has a
 walk-queue credit: it is popped, the credits are taken, and the tag table
 address is sampled at edge 1. Each head's slice mask is looked up in the tag
 pool in every cycle, whether it is picked or not, and the pick then selects
-one of the two masks. The pool also gives, for each head, whether a slice in
-its mask has no credit at the start of the cycle, so the issue decision
-needs one bit of each lookup. A response that is at the head in its first
+one of the two masks. The head register keeps its tag also decoded, as one
+of 16 groups of eight and one tag within the group, so the lookup is one
+AND-OR level over the 128 masks. A response that is at the head in its first
 cycle uses the pending test of that same cycle. When both ports test the same
 tag in one cycle, port 0 takes it and port 1's response is stale. Otherwise nothing
 happens in that cycle, and the other port is not tried. The round-robin

@@ -194,7 +194,15 @@ source $::env(SGE_SDC_FILE)
 # enable tree would only grow that tree, so they are cut here.
 set_false_path -setup -from [get_ports scan_en]
 
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold repair alone may use the HB delay cells, which the platform bars. In
+# place of chains of buffers they cut the hold buffers of run R1 from 8,662
+# to 1,010, but freed for the whole flow they became port buffers.
+unset_dont_use HB*_ASAP7*
+repair_timing_helper -hold
+set_dont_use HB*_ASAP7*
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

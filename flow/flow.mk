@@ -13,12 +13,9 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/sge/base
 # The platform assigns DONT_USE_CELLS itself, so the list is given on the
 # command line. DFFHQx4 has no scan twin and is kept out of mapping. Scan
 # flops are kept out of synthesis only, so that the resizer can size them
-# once they replace the plain flops. The platform's *xp* pattern is written
-# out without the HB delay cells, which hold repair then uses in place of
-# chains of buffers.
-XP_CELLS       = A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
-DONT_USE       = *x1p*_ASAP7* $(XP_CELLS) ICG* DFFHQx4*
-DONT_USE_SYNTH = $(DONT_USE) SDF* HB*
+# once they replace the plain flops.
+DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+DONT_USE_SYNTH = $(DONT_USE) SDF*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -121,13 +118,14 @@ layout-picture: $(FLOW_RESULTS)/6_final.gds
 
 # The whole level from a clean flow folder, then sign-off and the project's
 # own checks on the final layout. Both run, and either failure fails.
-SIGNOFF_OUT = build/signoff/sge
+SIGNOFF_OUT  = build/signoff/sge
+SIGNOFF_ARGS ?=
 
 signoff:
 	rm -rf $(FLOW_WORK) $(HANDOFF_DIR)
 	$(MAKE) views
 	status=0; \
-	signoff run signoff/sge.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/sge.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-floorplan checks CHECK_DB=$(FLOW_RESULTS)/6_final.odb \
 	    CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	exit $$status

@@ -198,12 +198,10 @@ module sge
   logic                         open_tag_present;
   logic                         nz_taken;
   logic                         marker_taken;
-  logic [2*TAG_BITS-1:0]        lookup_tag;
+  logic [47:0]                  lookup_select;
   logic [2*TAG_BITS-1:0]        entry_tag;
   logic [1:0]                   entry_pending;
   logic [2*SLICES-1:0]          lookup_mask;
-  logic [1:0]                   lookup_blocked;
-  logic [SLICES-1:0]            credit_present;
   logic [1:0]                   entry_clear;
   logic [1:0]                   entry_valid;
   logic                         pool_wake;
@@ -255,13 +253,11 @@ module sge
     .close_mask       (close_mask),
     .request_sent     (request_transfer),
     .request_sent_tag (vreq_tag),
-    .lookup_tag       (lookup_tag),
+    .lookup_select    (lookup_select),
     .entry_tag        (entry_tag),
     .entry_pending    (entry_pending),
     .entry_clear      (entry_clear),
-    .credit_present   (credit_present),
     .lookup_mask      (lookup_mask),
-    .lookup_blocked   (lookup_blocked),
     .walk_done        (walk_done),
     .walk_done_tag    (walk_done_tag),
     .wake             (pool_wake),
@@ -323,14 +319,12 @@ module sge
     .pin_tag         (vrsp_tag),
     .pin_value       (vrsp_value),
     .pin_ready       (vrsp_ready),
-    .lookup_tag      (lookup_tag),
+    .lookup_select   (lookup_select),
     .entry_tag       (entry_tag),
     .entry_pending   (entry_pending),
     .entry_clear     (entry_clear),
     .entry_valid     (entry_valid),
-    .credit_present  (credit_present),
     .lookup_mask     (lookup_mask),
-    .lookup_blocked  (lookup_blocked),
     .table_read      (table_read),
     .table_read_addr (table_read_addr),
     .table_read_data (table_read_data),

@@ -20,10 +20,8 @@ module sge_response
   input  logic [1:0]                   entry_pending,
   output logic [1:0]                   entry_clear,
   output logic [1:0]                   entry_valid,
-  output logic [2*TAG_BITS-1:0]        lookup_tag,
-  output logic [SLICES-1:0]            credit_present,
+  output logic [47:0]                  lookup_select,
   input  logic [2*SLICES-1:0]          lookup_mask,
-  input  logic [1:0]                   lookup_blocked,
 
   // Tag table read port
   output logic                         table_read,
@@ -54,6 +52,8 @@ module sge_response
   logic [1:0]             check_stale;
   logic [1:0]             head_valid;
   logic [TAG_BITS-1:0]    head_tag [2];
+  logic [23:0]            head_select [2];
+  logic [SLICES-1:0]      credit_present;
   logic [VALUE_BITS-1:0]  head_value [2];
   logic [1:0]             head_stale;
   logic                   pointer;
@@ -112,6 +112,7 @@ module sge_response
       .check_stale (check_stale[p]),
       .head_valid  (head_valid[p]),
       .head_tag    (head_tag[p]),
+      .head_select (head_select[p]),
       .head_value  (head_value[p]),
       .head_stale  (head_stale[p]),
       .pop         (pop[p])
@@ -126,14 +127,14 @@ module sge_response
 
   // Both heads look up their masks ahead of the selection, which keeps the
   // 128-way lookup off the arbitration path into the credits.
-  assign lookup_tag    = {head_tag[1], head_tag[0]};
+  assign lookup_select = {head_select[1], head_select[0]};
   assign selected_mask = lookup_mask[SLICES*select +: SLICES];
 
   for (genvar s = 0; s < SLICES; s++) begin : gen_credit_present
     assign credit_present[s] = credit[s] != '0;
   end
 
-  assign credits_ok = !lookup_blocked[select];
+  assign credits_ok = &(credit_present | ~selected_mask);
   assign issue      = any_head && !selected_stale && credits_ok;
   assign dropped    = any_head && selected_stale;
   assign popped     = issue || dropped;

@@ -23,6 +23,7 @@ module sge_response_port
   // Head
   output logic                  head_valid,
   output logic [TAG_BITS-1:0]   head_tag,
+  output logic [23:0]           head_select,
   output logic [VALUE_BITS-1:0] head_value,
   output logic                  head_stale,
   input  logic                  pop
@@ -44,6 +45,12 @@ module sge_response_port
   logic                  second_valid_next;
 
   assign push = pin_valid && pin_ready;
+
+  // Tag as one of 16 groups and one of 8 within the group, which turns the
+  // tag pool's 128-way lookup into a single AND-OR level
+  function automatic logic [23:0] decode(input logic [TAG_BITS-1:0] tag);
+    return {16'(1) << tag[6:3], 8'(1) << tag[2:0]};
+  endfunction
 
   // Newest unchecked entry
   assign check_valid = (head_valid && !head_checked) || (second_valid && !second_checked);
@@ -79,11 +86,13 @@ module sge_response_port
     if (pop || !head_valid) begin
       if (second_valid) begin
         head_tag     <= second_tag;
+        head_select  <= decode(second_tag);
         head_value   <= second_value;
         head_checked <= 1'b1;
         head_result  <= second_stale_after;
       end else begin
         head_tag     <= pin_tag;
+        head_select  <= decode(pin_tag);
         head_value   <= pin_value;
         head_checked <= 1'b0;
         head_result  <= 1'b0;

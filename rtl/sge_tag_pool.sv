@@ -27,11 +27,9 @@ module sge_tag_pool
   output logic [1:0]          entry_pending,
   input  logic [1:0]          entry_clear,
 
-  // Mask lookup for each port head
-  input  logic [13:0]         lookup_tag,
-  input  logic [SLICES-1:0]   credit_present,
+  // Mask lookup for each port head, by decoded tag
+  input  logic [47:0]         lookup_select,
   output logic [2*SLICES-1:0] lookup_mask,
-  output logic [1:0]          lookup_blocked,
 
   // Walk ends from the slices
   input  logic [SLICES-1:0]   walk_done,
@@ -50,7 +48,6 @@ module sge_tag_pool
   logic [SLICES-1:0] remaining [TAGS];
   logic [TAGS-1:0]   freed;
   logic [TAGS-1:0]   held;
-  logic [TAGS-1:0]   blocked;
   logic [6:0]        lowest_tag;
   logic              any_free;
   logic              load;
@@ -147,17 +144,17 @@ module sge_tag_pool
   // Response lookup
   assign entry_pending[0] = pending[entry_tag[6:0]];
   assign entry_pending[1] = pending[entry_tag[13:7]];
-  assign lookup_mask      = {mask[lookup_tag[13:7]], mask[lookup_tag[6:0]]};
 
-  // Each tag's credit test is made before the lookup, so that the issue
-  // decision needs a one-bit lookup and not the whole mask.
   always_comb begin
-    for (int t = 0; t < TAGS; t++) begin
-      blocked[t] = |(mask[t] & ~credit_present);
+    for (int p = 0; p < 2; p++) begin
+      lookup_mask[SLICES*p +: SLICES] = '0;
+      for (int t = 0; t < TAGS; t++) begin
+        if (lookup_select[24*p + 8 + t/8] && lookup_select[24*p + t%8]) begin
+          lookup_mask[SLICES*p +: SLICES] = lookup_mask[SLICES*p +: SLICES] | mask[t];
+        end
+      end
     end
   end
-
-  assign lookup_blocked = {blocked[lookup_tag[13:7]], blocked[lookup_tag[6:0]]};
 
   // Every tag free or waiting in the next-tag register
   always_comb begin
