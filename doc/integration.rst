@@ -55,3 +55,28 @@ The supply pins are on M9. The static IR-drop limit of 3% per rail applies to
 the whole path from the chip's bumps to the cells, and is shared between the
 chip grid and the block. The block's share, and the feed points assumed in its
 own analysis, are given with its sign-off results.
+
+6. Hand-off views
+=================
+
+``make views`` builds the views listed below in ``build/handoff`` from the
+routed block. The Liberty views are written in one session for each corner,
+from the block's constraints without the port drivers, because a view
+written with several corners loaded carries the slow clock-to-output at the
+fast corner, and a driver at the clock port would be counted into every arc.
+
+==================  ============================================================
+File                Content
+==================  ============================================================
+``sge.gds``         Layout, with the memories' layout views merged
+``sge.lef``         Abstract, with the pins on their edges and the occupied layers blocked
+``sge_slow.lib``    Timing model at SS, 0.63 V, 100 C
+``sge_fast.lib``    Timing model at FF
+``sge.v``           Final netlist, with the scan chains stitched
+``sge.spef``        Parasitics of the routed block
+``sge.sdc``         Functional constraints as the flow wrote them after routing, with the
+                    setup paths from ``scan_en`` cut as in the flow
+==================  ============================================================
+
+Which targets the views meet, and which are still open, is given in the
+README and in the sign-off pending list.

@@ -589,3 +589,14 @@ trace of the sustained workload, and the testbench checks the RTL against
 that trace cycle for cycle. Two Murphi models check the tag messages and the
 slice pipeline with its pool. The testbench plan and the figures that it
 prints are given in the interface specification.
+
+9. RTL freeze
+=============
+
+The RTL is frozen at commit d2200d2. Every later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, given in its
+commit message and in the run records. The last changes before the freeze
+came from the placement and clock tree runs recorded in ``runs/``: the
+two-stage multiplier, the decoded head tags of the mask lookup, the root
+clock gates opened from registered terms, and the reset hold taken from the
+second synchronizer stage.

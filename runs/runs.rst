@@ -57,6 +57,17 @@ G1     9901f7c   ``--only gatesim,size,structure``: every bench run passes on th
                netlist from three random starts and from all ones (11 of 12 items; the final
                netlist does not exist yet, so that item and structure fail); size passes with
                36,447 logic cells of 38,885, against the 96,000 of the limits
+X1     3_place   ``--only crossings,structure`` on the scan placement of RTL 810bc24: crossings
+               fails, ``u_core_reset.stage[1]`` feeds the AXI readies besides stage 2
+               (review finding 19); structure lists 34 constant outputs and 40 unread inputs,
+               since listed under ``[[allow]]``
+B5     d2200d2   ``make bench``, ``make coverage`` and ``make mutants`` on the RTL of d2200d2
+               (run on the work tree before the commit, same RTL): all pass, sustained 1000,
+               latency 8, coverage 100% and 100%, mutants 27 of 30 and 20 of 20, same three
+               survivors. The bench also passes with every clock gate held open (a temporary
+               edit of the gate model, not committed)
+C5     d2200d2   clean-clone ``.ci/run``: passes in 35 min 50 s (shared cores); SLVT 5.71% and
+               waiter path 488.3 ps worst on the placed database
 =====  ========  ==============================================================================
 
 3. First synthesis
@@ -152,3 +163,63 @@ since SDF cells are on its don't-use list) and the response credits
 (-49.8 ps). Its floorplan database holds 58.7% of the core, because the scan flops are larger than the plain ones that set the
 outline, so the floorplan check fails on it. The outline must be sized from
 the scan netlist before the scan flow can join ``make``.
+
+7. Scan flow runs
+=================
+
+From commit de221ed the flow swaps the flops for their scan twins, stitches
+the chains, builds the clock tree and routes. The runs below are ``make``
+runs of the flow at the commit named, on 8 threads. Runs R4 and R5 are
+``make signoff`` from a clean clone. Setup slack is at the slow corner with
+5% OCV and 27 ps of uncertainty and hold at the fast corner. At placement it
+is timed with ideal clocks by a session of the project's own (parasitics
+from placement, the ``scan_en`` setup paths cut as the flow cuts them after
+the tree). After the tree it is the flow's own report, and after routing
+that of sign-off. Overflow is the global router's, and area is the count of
+standard cells without taps, with the utilization of the core.
+
+=====  ========  ============  ========  ==========  =========  ========  =====  ===============  ==================
+Run    Commit    Stage         WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Area             Record
+=====  ========  ============  ========  ==========  =========  ========  =====  ===============  ==================
+R1     0c74635   Placement     -33.5     -593        \-         \-        \-     40,865, 54.8%    cts_gates.rst
+R1     0c74635   Clock tree    -193.3    -2,580      +9.8       \-        \-     52,085, 63.5%    cts_gates.rst
+R3     de221ed   Placement     -83.7     -1,514      \-         \-        \-     \-               Section 7
+P6     d2200d2   Placement     -82.0     -4,270      \-         \-        \-     \-               Section 7
+R4     1084359   Placement     -95.2     -2,316      \-         \-        \-     41,009, 55.0%    Section 7
+R4     1084359   Clock tree    -34.8     -797        +4.1       \-        \-     46,908, 62.0%    Section 7
+R4     1084359   Global route  -48.0     -1,392      \-         0         \-     \-               Section 7
+R5     d2200d2   Clock tree    -42.5     -1,120      -43.2      \-        \-     \-               Section 7
+R5     d2200d2   Global route  -54.9     -188        -14.9      0         \-     \-               Section 7
+=====  ========  ============  ========  ==========  =========  ========  =====  ===============  ==================
+
+R1 decided the root-gate enables, the delay cells for hold and the memory
+clock targets (cts_gates.rst). R2, on the RTL of 7340998, was stopped in
+placement when the gate change followed, and R3 was stopped as its clock
+tree began, by a kill command that was meant for R1's processes and matched
+both. R3's placement showed the per-tag credit test of 7340998 at -83.7 ps:
+the four credit bits fan out to 128 tests, and a 128-way mux follows them.
+P6 placed the decoded head tags of d2200d2 on the flow of 1084359. The
+credit paths left the failing list (4 endpoints remain), and the worst
+paths moved to the crossbar's output FIFO and the tag pool's pending bits.
+The placement figures of R3, P6 and R4 differ by more than their RTL does,
+because each placement differs, and P6 and R4 also carry the delay cells
+that 1084359 freed for every stage. Those became port buffers (an HB3 of
+103 ps on ``s_axi_araddr[5]`` in P6), so d2200d2 frees them for the hold
+repair after the tree only.
+
+With the root gates opened from registered terms (R4), the tree stage began
+at -274 ps on a fine gate of the port FIFOs, with 550 failing endpoints,
+and repair ended at -34.8 ps. Hold repair found 4,073 endpoints and
+inserted 1,010 buffers, most of them HB delay cells, against 8,662 buffers
+in R1.
+
+R5 freed the delay cells for hold repair after the tree only. Its tree
+stage ended with 42.5 ps of setup and 43.2 ps of hold missing: hold repair
+(RSZ-0064) stopped at the waiter banks' address pins, whose short paths
+from the next-link register share the pins with the long append paths, so
+a delay there would break setup. Global routing had no overflow, and its
+repair left -54.9 ps and a total of -188 ps of setup. The hold figure at
+global route (-14.9 ps, total -101 ps) is from a session of the project's
+own at the fast corner with placement parasitics. R5 was stopped in
+detailed routing, so that R4 and the CI run could finish on the shared
+cores.

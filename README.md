@@ -10,55 +10,65 @@ sustains one nonzero per cycle at 1.1 GHz in ASAP7, on the memory release in
 which each slice's waiter store is two 128x64 banks (eight single-port macros
 and one 1R1W tag table).
 
-<img src="runs/place.png" alt="Placed block" width="240">
+<img src="runs/layout.png" alt="Routed block" width="240">
 
-The picture is the placed block of run P3 (the floorplan is the same in P4 and P5): the eight waiter banks in two
+The picture is the routed block of run R4: the eight waiter banks in two
 back-to-back columns in the east half, the tag table north of centre, the
-merge tree and streams over the west half.
+merge tree and the streams over the west half, and the power straps on M8
+and M9 over all.
 
 ## Status
 
-The block is **not signed off**. The RTL, the reference model, the Murphi
-models, the testbench and the flow through placement are complete at full
-size, and `make ci` passes from a clean clone (run P5). Scan stitching, the
-clock tree, routing, GDS, the hand-off views and the full `signoff` run are
-the open work; first trials of scan and the clock tree are recorded in
-`runs/runs.rst` section 6. The open items are listed in `signoff/pending`.
-Known limits of the design: the first-product latency of 8 cycles meets its
-limit with no margin, and with 3 slices (accepted by the requirements) the
-reference model sustains only 992 nonzeros per 1000 cycles on long columns,
-so the block is built with 4.
+The block is **not signed off**. The RTL is frozen at commit d2200d2
+(specification section 9). Runs R4 (commit 1084359) and R5 (d2200d2)
+are `make signoff` runs from clean clones; their progress and figures are
+below and in `runs/runs.rst` section 7. The open items are listed in
+`signoff/pending`. Known limits of the design: the first-product latency of
+8 cycles meets its limit with no margin, and with 3 slices (accepted by the
+requirements) the reference model sustains only 992 nonzeros per 1000
+cycles on long columns, so the block is built with 4.
 
-The targets are compared below with the latest measured figures. Each names
-the run that gave it (see `runs/runs.rst`) and the commit it ran on.
+The targets are compared below with the measured figures. Each names the
+run that gave it (see `runs/runs.rst`) and the commit it ran on.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate (FIGURE sustained_nz_per_kcycle) | at least 1000 | 1000 | B4, 461f8d9 |
-| First-product latency (FIGURE response_latency_cycles) | at most 8 | 8 | B4, 461f8d9 |
-| RTL against the pre-release model, cycle for cycle | exact | exact over 12,979 cycles | B4, 461f8d9 |
-| Waiter path slack per slice, no added stage | at least 0 ps | 518 to 533 ps (placed, SS) | C1, 1c4ef75 |
-| Setup at placement, SS 0.63 V 100 C, 5% OCV | WNS at least -45 ps | +4.2 ps worst slack with scan-ready flops; -52.2 to -61.4 ps in trials with scan flops swapped in (not in `make` yet) | P5, 810bc24; runs section 6 |
-| Setup and hold after routing, SS and FF | 0 ps | not run yet | |
-| SLVT share of cells | at most 32% | 8.4% (placed) | C1, 1c4ef75 |
-| Idle standard-cell power against full load | at most 15% | 9.74% (0.964 of 9.898 mW, synthesized netlist, typical corner, no clock tree) | C2, 9901f7c |
-| Static IR drop per rail | at most 3% | not run yet | |
-| Cells | 96,000 ceiling, 48,000 planned | 38,530 at first synthesis | S1, bd969dc |
-| Coverage (lines, branches) | 90% | 100%, 100% | B4, 461f8d9 |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | B4, 461f8d9 |
+| Sustained rate (FIGURE sustained_nz_per_kcycle) | at least 1000 | 1000 | B5, d2200d2 |
+| First-product latency (FIGURE response_latency_cycles) | at most 8 | 8 | B5, d2200d2 |
+| RTL against the pre-release model, cycle for cycle | exact | exact over 12,979 cycles | B5, d2200d2 |
+| Waiter path slack per slice, no added stage | at least 0 ps | 488.3 ps worst (placed, SS, estimated parasitics) | C5, d2200d2 |
+| Setup, SS 0.63 V 100 C, 5% OCV | 0 ps | -54.9 ps, TNS -188 ps at global route (flow report) | R5, d2200d2 |
+| Hold, SS and FF | 0 ps | -43.2 ps after the tree (flow report) | R5, d2200d2 |
+| SLVT share of cells | at most 32% | 5.7% (placed) | C5, d2200d2 |
+| Idle standard-cell power against full load | at most 15% | 9.74% (synthesized netlist, typical corner, no clock tree) | C2, 9901f7c |
+| Static IR drop per rail | at most 3% | not measured yet | |
+| Cells | 96,000 ceiling, 48,000 planned | 41,009 placed, 46,908 after the tree | R4, 1084359 |
+| Coverage (lines, branches) | 90% | 100%, 100% | B5, d2200d2 |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | B5, d2200d2 |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks, regenerates the
 workload and compares it with the committed one, runs the reset and own-check
-failure tests, takes the block through placement, and runs the early sign-off
-check, the floorplan check, the Vt count and the waiter-path check on the
-placed database.
+failure tests, takes the block through placement with scan, and runs the
+early sign-off check, the floorplan and scan chain check with its failure
+cases, the Vt count and the waiter-path check on the placed database.
 
-Other targets are `make synth`, `make floorplan`, `make place`, `make model`
-(the two Murphi models and the model's self-tests, outside CI), `make bench`,
-`make checks` and `make workload`. Everything is built under `build/`.
+`make signoff` rebuilds the block from an empty flow folder to GDS, writes
+the hand-off views (`make views`: GDS, LEF, Liberty at both corners,
+netlist, SPEF and SDC in `build/handoff`), runs `signoff run
+signoff/sge.toml` in full, and then the project's own checks on the routed
+block: the floorplan and scan target check, the waiter-path slack per slice,
+the SLVT share, the four-state reset simulation, the scan shift simulation
+through every chain and the idle power against full load. It takes about
+two hours on 8 threads. `make signoff SIGNOFF_ARGS=--record` also writes the
+run's figures to `runs/signoff.csv`.
+
+Other targets are `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`, `make final`, `make model` (the two Murphi models and the
+model's self-tests, outside CI), `make bench`, `make checks` and
+`make workload`. Everything is built under `build/`.
 
 The project needs these tools, all on the machine image: the `signoff`
 command, OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`) and the ASAP7
