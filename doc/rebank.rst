@@ -36,19 +36,20 @@ matches it cycle for cycle on the sustained workload.
 The measured path of the release runs from a bank's ``rd_out`` through the
 bank select to the slice's next-link register, within one core cycle and with
 no added stage. ``scripts/waiter_path.tcl`` times it for every slice and both
-banks. The figures below are from the placed database of run P3 at the slow
-corner with parasitics estimated from placement and ideal clocks. The macro
-views are typical-only, so their 218 ps access is derated by 10%, and the
-figures are estimates until the routed, extracted run.
+banks. The figures below are from the database of run R5 after global routing
+(commit d2200d2), at the slow corner with parasitics estimated from
+placement. The macro views are typical-only, so their
+218 ps access is derated by 10%, and the figures are estimates until the
+routed, extracted run.
 
 =====  ==============  ==============  ==============
 Slice  Bank 0 (ps)     Bank 1 (ps)     Worst (ps)
 =====  ==============  ==============  ==============
-0      521.9           574.1           521.9
-1      533.4           560.7           533.4
-2      532.7           550.9           532.7
-3      518.5           548.6           518.5
+0      489.0           540.3           489.0
+1      523.8           553.8           523.8
+2      487.7           507.5           487.7
+3      509.6           539.2           509.6
 =====  ==============  ==============  ==============
 
-The path arrives 332 to 339 ps after the clock edge against a budget of the
-909 ps period less 27 ps of uncertainty, so about 520 ps remain.
+The path arrives 320 to 352 ps after the clock edge, so about 490 ps of the
+909 ps period remain after the 27 ps of uncertainty.

@@ -68,6 +68,14 @@ B5     d2200d2   ``make bench``, ``make coverage`` and ``make mutants`` on the R
                edit of the gate model, not committed)
 C5     d2200d2   clean-clone ``.ci/run``: passes in 35 min 50 s (shared cores); SLVT 5.71% and
                waiter path 488.3 ps worst on the placed database
+S5     d2200d2   ``--only size,structure,crossings,equiv,rtl,gatesim`` with the database and
+               synthesized netlist of run R5 after global routing in place of the final ones
+               (a copy of the configuration under ``build/``): size, structure, equiv (with
+               ``scan_en`` at 0), crossings and gatesim (22 of 22) pass; see section 7
+O5     d2200d2   own checks on R5's global-route database and its netlist, without
+               parasitics: scan shift through all 16 chains passes (638 or 639 flops on
+               ``core_clk``, 59 on ``ctl_clk``), waiter path 487.7 ps worst, SLVT 6.62%, idle
+               power 0.592 of 13.984 mW (4.24%, clock tree included, typical corner)
 =====  ========  ==============================================================================
 
 3. First synthesis

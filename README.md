@@ -36,13 +36,15 @@ run that gave it (see `runs/runs.rst`) and the commit it ran on.
 | Sustained rate (FIGURE sustained_nz_per_kcycle) | at least 1000 | 1000 | B5, d2200d2 |
 | First-product latency (FIGURE response_latency_cycles) | at most 8 | 8 | B5, d2200d2 |
 | RTL against the pre-release model, cycle for cycle | exact | exact over 12,979 cycles | B5, d2200d2 |
-| Waiter path slack per slice, no added stage | at least 0 ps | 488.3 ps worst (placed, SS, estimated parasitics) | C5, d2200d2 |
+| Waiter path slack per slice, no added stage | at least 0 ps | 487.7 ps worst (after global routing, SS, parasitics estimated from placement) | O5, d2200d2 |
 | Setup, SS 0.63 V 100 C, 5% OCV | 0 ps | -54.9 ps, TNS -188 ps at global route (flow report) | R5, d2200d2 |
 | Hold, SS and FF | 0 ps | -43.2 ps after the tree (flow report) | R5, d2200d2 |
-| SLVT share of cells | at most 32% | 5.7% (placed) | C5, d2200d2 |
-| Idle standard-cell power against full load | at most 15% | 9.74% (synthesized netlist, typical corner, no clock tree) | C2, 9901f7c |
-| Static IR drop per rail | at most 3% | not measured yet | |
-| Cells | 96,000 ceiling, 48,000 planned | 41,009 placed, 46,908 after the tree | R4, 1084359 |
+| SLVT share of cells | at most 32% | 6.62% (after global routing) | O5, d2200d2 |
+| Idle standard-cell power against full load | at most 15% | 4.24% (0.592 of 13.984 mW, netlist after global routing with its clock tree, typical corner, no parasitics) | O5, d2200d2 |
+| Static IR drop per rail | at most 3% | not measured yet (needs the routed block) | |
+| Scan shift through all 16 chains | every chain | 16 of 16 pass (638 or 639 flops on core_clk, 59 on ctl_clk) | O5, d2200d2 |
+| Equivalence, crossings, structure, gate-level bench | pass | pass (netlist after global routing) | S5, d2200d2 |
+| Cells | 96,000 ceiling, 48,000 planned | 46,616 after global routing (62.3% of the core) | R5, d2200d2 |
 | Coverage (lines, branches) | 90% | 100%, 100% | B5, d2200d2 |
 | Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | B5, d2200d2 |
 
