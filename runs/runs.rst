@@ -71,7 +71,11 @@ C5     d2200d2   clean-clone ``.ci/run``: passes in 35 min 50 s (shared cores); 
 S5     d2200d2   ``--only size,structure,crossings,equiv,rtl,gatesim`` with the database and
                synthesized netlist of run R5 after global routing in place of the final ones
                (a copy of the configuration under ``build/``): size, structure, equiv (with
-               ``scan_en`` at 0), crossings and gatesim (22 of 22) pass; see section 7
+               ``scan_en`` at 0), crossings and gatesim (22 of 22) pass. rtl fails: 305 of
+               9,308 registers' next states differ from the RTL, and 455 registers of the
+               RTL and 420 of the netlist have no partner, because synthesis recoded the
+               response credits (24 registers for 12), the stop rule's marker counts and
+               its bound as state machines. Commit 2579116 turns FSM recoding off
 O5     d2200d2   own checks on R5's global-route database and its netlist, without
                parasitics: scan shift through all 16 chains passes (638 or 639 flops on
                ``core_clk``, 59 on ``ctl_clk``), waiter path 487.7 ps worst, SLVT 6.62%, idle

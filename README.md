@@ -10,20 +10,26 @@ sustains one nonzero per cycle at 1.1 GHz in ASAP7, on the memory release in
 which each slice's waiter store is two 128x64 banks (eight single-port macros
 and one 1R1W tag table).
 
-<img src="runs/layout.png" alt="Routed block" width="240">
+<img src="runs/place.png" alt="Placed block" width="240">
 
-The picture is the routed block of run R4: the eight waiter banks in two
-back-to-back columns in the east half, the tag table north of centre, the
-merge tree and the streams over the west half, and the power straps on M8
-and M9 over all.
+The picture is the placed block of run P3, from before scan: the eight
+waiter banks in two back-to-back columns in the east half, the tag table
+north of centre, the merge tree and the streams over the west half. No
+routed layout picture exists yet, because no run has reached GDS.
 
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit d2200d2
 (specification section 9). Runs R4 (commit 1084359) and R5 (d2200d2)
 are `make signoff` runs from clean clones; their progress and figures are
-below and in `runs/runs.rst` section 7. The open items are listed in
-`signoff/pending`. Known limits of the design: the first-product latency of
+below and in `runs/runs.rst` section 7. Neither has reached GDS yet, so
+no full sign-off verdict exists: the layout, decks and timing groups of
+`signoff` (placement, macros, grid, routing, antenna, power, ir, drc, lvs,
+corners, parasitics, slack, clocks, electrical) have not run on a routed
+block, and the figures below come from the flow's own reports, sessions of
+the project's own, and `signoff --only` runs with the global-route
+database standing in for the final one. The misses found so far are listed
+in `signoff/pending`. Known limits of the design: the first-product latency of
 8 cycles meets its limit with no margin, and with 3 slices (accepted by the
 requirements) the reference model sustains only 992 nonzeros per 1000
 cycles on long columns, so the block is built with 4.
@@ -44,6 +50,7 @@ run that gave it (see `runs/runs.rst`) and the commit it ran on.
 | Static IR drop per rail | at most 3% | not measured yet (needs the routed block) | |
 | Scan shift through all 16 chains | every chain | 16 of 16 pass (638 or 639 flops on core_clk, 59 on ctl_clk) | O5, d2200d2 |
 | Equivalence, crossings, structure, gate-level bench | pass | pass (netlist after global routing) | S5, d2200d2 |
+| Final netlist against the RTL (sign-off rtl) | pass | fails: 305 of 9,308 registers, from synthesis recoding counters as state machines; recoding is off from 2579116 | S5, d2200d2 |
 | Cells | 96,000 ceiling, 48,000 planned | 46,616 after global routing (62.3% of the core) | R5, d2200d2 |
 | Coverage (lines, branches) | 90% | 100%, 100% | B5, d2200d2 |
 | Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | B5, d2200d2 |
