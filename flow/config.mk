@@ -46,9 +46,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ----------------------------------------------------------------------------
 
 export SYNTH_SCRIPT           = $(FLOW_SCRIPTS)/synth.tcl
-# FSM recoding is off, because a recoded counter (the response credits, the
-# stop rule's marker counts) has no register of the RTL to be compared with.
-export SYNTH_ARGS             = -noabc -nofsm
+export SYNTH_ARGS             = -noabc
 export SYNTH_HIERARCHICAL     = 0
 export ADDER_MAP_FILE         =
 export ABC_CLOCK_PERIOD_IN_PS = 909
