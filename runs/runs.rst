@@ -75,7 +75,15 @@ S5     d2200d2   ``--only size,structure,crossings,equiv,rtl,gatesim`` with the 
                9,308 registers' next states differ from the RTL, and 455 registers of the
                RTL and 420 of the netlist have no partner, because synthesis recoded the
                response credits (24 registers for 12), the stop rule's marker counts and
-               its bound as state machines. Commit 2579116 turns FSM recoding off
+               its bound as state machines. Commit 2579116 turned FSM recoding off
+S6     2579116   ``--only rtl,equiv`` on the floorplan database (scan flops in) and the
+               synthesized netlist of that commit: equiv passes, rtl fails on 300 of 9,328
+               registers as before. The netlist names the unpacked arrays by flat bit
+               (``credit[0][0..5]`` and ``credit[1][0..5]`` for four 3-bit counts,
+               ``mask[k][0..255]`` for the tag pool's 128 masks), while the check names the
+               RTL's registers by element and bit, so it pairs unrelated registers. The
+               recoding was not the cause, and ef6cce9 reverts 2579116. The CI run of
+               2579116 passed (32 min 53 s)
 O5     d2200d2   own checks on R5's global-route database and its netlist, without
                parasitics: scan shift through all 16 chains passes (638 or 639 flops on
                ``core_clk``, 59 on ``ctl_clk``), waiter path 487.7 ps worst, SLVT 6.62%, idle
@@ -235,3 +243,8 @@ global route (-14.9 ps, total -101 ps) is from a session of the project's
 own at the fast corner with placement parasitics. R5 was stopped in
 detailed routing, so that R4 and the CI run could finish on the shared
 cores.
+
+R4's detailed routing took 56 minutes for its first pass on shared cores and
+left 16,034 violations, and its second pass left 1,901. Its third pass was
+still running when work stopped, so R4 has not reached GDS or sign-off
+either.

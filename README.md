@@ -50,7 +50,7 @@ run that gave it (see `runs/runs.rst`) and the commit it ran on.
 | Static IR drop per rail | at most 3% | not measured yet (needs the routed block) | |
 | Scan shift through all 16 chains | every chain | 16 of 16 pass (638 or 639 flops on core_clk, 59 on ctl_clk) | O5, d2200d2 |
 | Equivalence, crossings, structure, gate-level bench | pass | pass (netlist after global routing) | S5, d2200d2 |
-| Final netlist against the RTL (sign-off rtl) | pass | fails: 305 of 9,308 registers, from synthesis recoding counters as state machines; recoding is off from 2579116 | S5, d2200d2 |
+| Final netlist against the RTL (sign-off rtl) | pass | fails: 305 of 9,308 registers, because the netlist names unpacked arrays (credits, masks, marker counts) by flat bit and the check pairs them with the wrong RTL registers | S5, d2200d2; S6 |
 | Cells | 96,000 ceiling, 48,000 planned | 46,616 after global routing (62.3% of the core) | R5, d2200d2 |
 | Coverage (lines, branches) | 90% | 100%, 100% | B5, d2200d2 |
 | Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | B5, d2200d2 |
