@@ -208,8 +208,9 @@ P6     d2200d2   Placement     -82.0     -4,270      \-         \-        \-    
 R4     1084359   Placement     -95.2     -2,316      \-         \-        \-     41,009, 55.0%    Section 7
 R4     1084359   Clock tree    -34.8     -797        +4.1       \-        \-     46,908, 62.0%    Section 7
 R4     1084359   Global route  -48.0     -1,392      \-         0         \-     \-               Section 7
+R4     1084359   Detail route  \-        \-          \-         \-        1,901  \-               Section 7
 R5     d2200d2   Clock tree    -42.5     -1,120      -43.2      \-        \-     \-               Section 7
-R5     d2200d2   Global route  -54.9     -188        -14.9      0         \-     \-               Section 7
+R5     d2200d2   Global route  -54.9     -188        -14.9      0         \-     46,616, 62.3%    Section 7
 =====  ========  ============  ========  ==========  =========  ========  =====  ===============  ==================
 
 R1 decided the root-gate enables, the delay cells for hold and the memory

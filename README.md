@@ -22,14 +22,24 @@ routed layout picture exists yet, because no run has reached GDS.
 The block is **not signed off**. The RTL is frozen at commit d2200d2
 (specification section 9). Runs R4 (commit 1084359) and R5 (d2200d2)
 are `make signoff` runs from clean clones; their progress and figures are
-below and in `runs/runs.rst` section 7. Neither has reached GDS yet, so
+below and in `runs/runs.rst` section 7. R5 was stopped in detailed routing
+to free the cores, and R4 was in its third detailed-routing pass (1,901
+violations after the second) when work stopped. Neither has reached GDS, so
 no full sign-off verdict exists: the layout, decks and timing groups of
 `signoff` (placement, macros, grid, routing, antenna, power, ir, drc, lvs,
 corners, parasitics, slack, clocks, electrical) have not run on a routed
 block, and the figures below come from the flow's own reports, sessions of
 the project's own, and `signoff --only` runs with the global-route
 database standing in for the final one. The misses found so far are listed
-in `signoff/pending`. Known limits of the design: the first-product latency of
+in `signoff/pending`: setup and hold after the tree and at global route,
+the rtl check's pairing of unpacked arrays, and the record file that no
+full run has written yet.
+
+Closed so far: full scan in 16 chains stitched by script and traced in CI,
+clock trees with the two domains balanced to each other and the memories
+on the register tree, global routing with no overflow, the hand-off view
+and `make signoff` targets, line and branch coverage in CI, and the RTL
+freeze. Known limits of the design: the first-product latency of
 8 cycles meets its limit with no margin, and with 3 slices (accepted by the
 requirements) the reference model sustains only 992 nonzeros per 1000
 cycles on long columns, so the block is built with 4.
