@@ -600,3 +600,14 @@ came from the placement and clock tree runs recorded in ``runs/``: the
 two-stage multiplier, the decoded head tags of the mask lookup, the root
 clock gates opened from registered terms, and the reset hold taken from the
 second synchronizer stage.
+
+One change followed the freeze. The sign-off rtl check failed on runs S5
+and S6 (300 of 9,328 registers), because synthesis wrote the bits of three
+unpacked register arrays (the walk-queue credits of the response unit, the
+slice masks of the tag pool and the marker counts of the stream stop) under
+names of another form than the check's own reading of the RTL, so the check
+paired unrelated registers. These three arrays are now packed arrays, which
+both readings name bit by bit in the same way; the logic is unchanged. The
+check then passed on the synthesized and scan-replaced netlist (run S7,
+9,763 of 9,763 registers), and the bench, coverage and mutant figures
+stayed as they were (run B7).

@@ -66,7 +66,7 @@ module sge_response
   logic                   issue;
   logic                   dropped;
   logic                   popped;
-  logic [CREDIT_BITS-1:0] credit [SLICES];
+  logic [SLICES-1:0][CREDIT_BITS-1:0] credit;
   logic                   stage_valid;
   logic [TAG_BITS-1:0]    stage_tag;
   logic [VALUE_BITS-1:0]  stage_value;

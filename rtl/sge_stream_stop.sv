@@ -19,7 +19,7 @@ module sge_stream_stop
   // when such a stream takes any beat. Everything that compares counts is
   // worked out from registers, so a pin reaches run_next only through the
   // rise (a 16-input OR) and one mux.
-  logic [4:0]         marker_count [STREAMS];
+  logic [STREAMS-1:0][4:0] marker_count;
   logic [4:0]         bound;
   logic [STREAMS-1:0] at_bound;
   logic [STREAMS-1:0] behind_same;

@@ -44,7 +44,7 @@ module sge_tag_pool
 
   logic [TAGS-1:0]   free;
   logic [TAGS-1:0]   pending;
-  logic [SLICES-1:0] mask [TAGS];
+  logic [TAGS-1:0][SLICES-1:0] mask;
   logic [SLICES-1:0] remaining [TAGS];
   logic [TAGS-1:0]   freed;
   logic [TAGS-1:0]   held;
