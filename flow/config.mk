@@ -111,6 +111,9 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# More of M2 and M3 kept free for pin access (reason in the script)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
+
 # ----------------------------------------------------------------------------
 # Final report and GDS
 # ----------------------------------------------------------------------------

@@ -1,0 +1,14 @@
+# ============================================================================
+# grt_pre.tcl : layer capacities for global routing (PRE_GLOBAL_ROUTE_TCL)
+# ============================================================================
+# Run R4's first detailed-routing pass left 16,034 violations, 87% of them on
+# M2 and M3 (end-of-line keep-out, shorts and spacing between pin-access
+# stubs), while its global route used M4 at 14% and M6 and M7 at under 4%.
+# Keeping more of M2 and M3 free for pin access moves routes up: on the same
+# clock-tree database the global router's demand fell by 42% on M2 and 24% on
+# M3, wire length rose by 0.6%, and overflow stayed 0 (runs section 8).
+# Set here and not in the floorplan, so that routability-driven placement
+# keeps its stock view of the layers.
+foreach {layer adjustment} {M2 0.65 M3 0.5 M4 0.15 M5 0.15 M6 0.15 M7 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
