@@ -88,6 +88,14 @@ O5     d2200d2   own checks on R5's global-route database and its netlist, witho
                parasitics: scan shift through all 16 chains passes (638 or 639 flops on
                ``core_clk``, 59 on ``ctl_clk``), waiter path 487.7 ps worst, SLVT 6.62%, idle
                power 0.592 of 13.984 mW (4.24%, clock tree included, typical corner)
+S7     33aa1cb   ``--only rtl`` on the synthesized netlist and floorplan database (scan flops
+               in) of that commit, whose RTL keeps the credits, slice masks and marker counts
+               as packed arrays: passes, 9,763 of 9,763 registers' next states, 9,647 clocks
+               and resets and 738 macro inputs proved equal to the RTL, 327 of 327 outputs
+               (scan outputs not compared, ``scan_en`` at 0), in 149 s
+B7     33aa1cb   ``make bench``, ``make coverage`` and ``make mutants`` on the same RTL (work
+               tree before the commit): all pass, sustained 1000, latency 8, lines 590 of 590,
+               branches 266 of 266, mutants 27 of 30 and 20 of 20, the same three survivors
 =====  ========  ==============================================================================
 
 3. First synthesis
