@@ -7,6 +7,57 @@ source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# ----------------------------------------------------------------------------
+# Dropped sinks
+# ----------------------------------------------------------------------------
+
+# The tree builder can leave a sink's clock pin unconnected (run R7: one
+# fine clock gate of slice 2 among the 46 sinks of its macro tree). Each
+# such pin goes to the net that now clocks its nearest former sibling, a
+# sink of the same net before the tree was built. With no sibling left the
+# stage stops.
+set siblings [dict create]
+set sinks {}
+foreach sink $::clock_sinks {
+    lassign $sink inst_name net_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set iterm [$inst findITerm CLK]
+    lappend sinks [list $inst $iterm $net_name]
+    if {[$iterm getNet] ne "NULL"} {
+        dict lappend siblings $net_name [list $inst $iterm]
+    }
+}
+set dropped 0
+foreach sink $sinks {
+    lassign $sink inst iterm net_name
+    if {[$iterm getNet] ne "NULL"} {
+        continue
+    }
+    if {![dict exists $siblings $net_name]} {
+        utl::error FLW 9101 "Clock pin [$inst getName]/CLK was dropped by the tree builder and has no sibling on $net_name"
+    }
+    lassign [$inst getLocation] x y
+    set best     ""
+    set distance ""
+    foreach other [dict get $siblings $net_name] {
+        lassign [[lindex $other 0] getLocation] ox oy
+        set d [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$distance eq "" || $d < $distance} {
+            set distance $d
+            set best     $other
+        }
+    }
+    set net [[lindex $best 1] getNet]
+    $iterm connect $net
+    incr dropped
+    utl::report [format "Dropped clock pin %s/CLK joins %s, the net of %s, %.1f um away" \
+        [$inst getName] [$net getName] [[lindex $best 0] getName] [expr {double($distance) / $units}]]
+}
+utl::report "Clock pins dropped by the tree builder and joined again: $dropped"
+
 # Nets of a tree below its root, found through buffers only, so that no
 # clock gate or inversion lies between the port and the net
 proc tree_nets {root} {

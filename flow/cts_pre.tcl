@@ -30,3 +30,20 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 utl::report "Memory clock pins held off the tree: [llength $::macro_clock_pins]"
+
+# Every clock pin of a cell with its net, so that cts_post.tcl can find a
+# sink that the tree builder dropped (run R7 lost the clock pin of one fine
+# clock gate in slice 2, and its eight registers were left unclocked).
+set ::clock_sinks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend ::clock_sinks [list [$inst getName] [$net getName]]
+        }
+    }
+}
+utl::report "Clock pins of cells recorded: [llength $::clock_sinks]"
