@@ -123,3 +123,12 @@ export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_post.tcl
 
 # The register file views carry no layout
 export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Routed-block repair (make eco)
+# ----------------------------------------------------------------------------
+
+export SGE_ECO_SETUP_MARGIN = 5
+export SGE_ECO_HOLD_MARGIN  = 10
+export SGE_ECO_ROUNDS       = 1
+export SGE_ECO_DELAY_CELL   = HB2xp67_ASAP7_75t_L
