@@ -257,3 +257,118 @@ R4's detailed routing took 56 minutes for its first pass on shared cores and
 left 16,034 violations, and its second pass left 1,901. Its third pass was
 still running when work stopped, so R4 has not reached GDS or sign-off
 either.
+
+8. Runs to a full sign-off
+==========================
+
+R6 is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of ac9c6c8
+(the RTL of d2200d2, unpacked arrays), and R7 the same on 7153a7a (packed
+arrays, layer capacities of f8c3e49 for global routing). Both ran side by
+side at 8 threads each on 15 cores. Figures after the tree are the flow's
+log after cts_post.tcl (its JSON holds those before the hook); at global
+route, the flow's metrics after repair, with placement-era parasitics.
+
+=====  ========  ============  ========  ==========  =========  ========  =====  ===============
+Run    Commit    Stage         WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Cells, util.
+=====  ========  ============  ========  ==========  =========  ========  =====  ===============
+R6     ac9c6c8   Placement     -37.6     -231        -11.1      \-        \-     43,041, 55.5%
+R6     ac9c6c8   Clock tree    -42.5     -1,120      -43.2      \-        \-     \-
+R6     ac9c6c8   Global route  -54.9     -188        +10.0      0         \-     49,712, 62.8%
+R7     7153a7a   Placement     -52.0     -20,253     -11.0      \-        \-     43,758, 55.4%
+R7     7153a7a   Clock tree    -21.7     -461        -50.8      \-        \-     \-
+R7     7153a7a   Global route  -24.7     -524        +8.9       0         \-     50,395, 62.8%
+R7     7153a7a   Detail route  \-        \-          \-         \-        0      \-
+R7     7153a7a   Final         -17.3     -322        -13.3      \-        \-     50,395, 62.8%
+R7     7153a7a   Sign-off      -24.6     -468        -6.0       \-        160    \-
+=====  ========  ============  ========  ==========  =========  ========  =====  ===============
+
+R6 repeats R5 exactly up to global routing (same RTL and flow, fixed thread
+count): -42.5 ps and -43.2 ps after the tree, -54.9 ps and -188 ps at global
+route. It was stopped 48 minutes into its first detailed-routing pass (8,290
+violations at 90%), so that R7 had the cores to itself.
+
+Global-route layer trial L1 (named G1 in the message of f8c3e49, a name
+already used in section 2): on one clock-tree database of d2200d2,
+``global_route`` with the platform's flat 0.25 against 0.65 on M2, 0.5 on M3
+and 0.15 above, 4 threads.
+
+=====  ==============  ==============  ==============  ==============  ==============  =============
+Trial  M2 demand       M3 demand       M4 demand       M5 demand       M6/M7 demand    Wire, ovfl.
+=====  ==============  ==============  ==============  ==============  ==============  =============
+0.25   139,606 (38.8%) 259,803 (50.0%) 61,116 (15.4%)  92,747 (22.3%)  12,494/12,067   420,829 um, 0
+0.5    110,386 (46.3%) 219,651 (55.3%) 84,229 (21.0%)  122,631 (29.1%) 18,512/23,479   422,531 um, 0
+0.65   80,994 (52.4%)  197,404 (57.3%) 111,363 (25.2%) 146,269 (31.2%) 19,539/24,011   423,195 um, 0
+=====  ==============  ==============  ==============  ==============  ==============  =============
+
+The middle row is 0.5 on M2, 0.4 on M3, 0.2 on M4 and M5, 0.15 on M6 and
+M7. The last row went into the flow. In R7's own global route the demand was
+79,866 on M2 and 182,031 on M3, against R6's 130,390 and 231,134. Its first
+detailed-routing pass reached 50% in 14 min 17 s with 2,722 violations,
+against R6's 16 min 00 s and 2,814, on the shared cores; the first pass
+does not get much faster.
+
+R7's tree stage: setup repair left -21.7 ps (two endpoints, the response
+unit's clock gate enable), and hold repair stopped (RSZ-0064) at -50.8 ps on
+the response port's second tag register. In R6 it stopped at the waiter
+bank address pins. A session of the project's own on R6's tree database
+(fast corner, placement parasitics) shows the cause at the banks: the
+next-link register of slice 2 is clocked at 266 ps and bank 0 of that slice
+at 370 ps, so its two-mux path to ``addr_in[3]`` misses the bank's 50 ps
+hold time by 36.1 ps, while the longest path into the same pin keeps
+460.2 ps of setup slack. Delay on that pin costs no setup, yet repair did
+not place it; the repair at global route then mended these pins (hold
++10.0 ps in R6 and +8.9 ps in R7).
+
+R7's detailed routing converged in 7 passes (12,808, 1,262, 669, 5, 1, 1
+and 0 violations) and took 2 h 48 min on 8 threads, the first 2 h beside R6
+or the CI run. Antenna checks found no violation. The final stage (the
+flow's report, extraction read for each corner) gives -17.3 ps of setup
+(TNS -322 ps) on the tag pool's free and mask bits at SS, hold -13.3 ps on
+ctl_clk at SS and -6.0 ps on core_clk at FF (a scan-in pin of a stream's
+ready register), and a worst static drop of 6.9 mV on VDD (1.1%) from the
+flow's own grid analysis. The GDS, the hand-off views and the sign-off run
+followed. The sign-off row is that of ``signoff run`` (slack check, both
+modes; DRC is the count of judged markers); its verdict and each miss are
+listed below.
+
+Sign-off of R7 (``make signoff SIGNOFF_ARGS=--record``, report in the run's
+``build/signoff/sge``). Passed: design, bench, coverage, mutants, size,
+placement, grid, macros, parasitics, corners, lvs, routing, and the checks
+listed after this paragraph where they end. Failed:
+
+- structure (``_65668_.CLK`` undriven), crossings (8 registers
+  ``gen_slice[2].u_slice.recycle_queue[4][0..7]`` take no clock), equiv
+  (the same 8 registers' clocks differ), rtl (the same 8 clocks; 172
+  registers and the tag table's read enable undecided, with differences
+  elsewhere), gatesim (every test fails on the final netlist from every
+  start), power and ir (errors: the workload fails on the final netlist).
+  One cause: clock_tree_synthesis dropped the clock pin of one fine clock
+  gate in slice 2. A session on R7's placement database reproduced the drop
+  right after clock_tree_synthesis, with no hook of the project's in
+  between; commit 4ccd5ca joins such pins again in cts_post.tcl (in that
+  session the pin joined the leaf net of its neighbour gate and no cell
+  clock pin was left open). No full run has used it yet.
+- slack: setup -24.6 ps at SS, from ``vrsp_valid[0]`` to the response unit's
+  clock gate enable, 49 of 20,100 endpoints, -467.5 ps in all; hold -4.2 ps
+  at SS (``u_ctrl.clear_seen`` to ``u_ctrl.clear_toggle``, 1 endpoint) and
+  -6.0 ps at FF (a merge FIFO bit to ``gen_stream[0].u_stream.pin_ready``'s
+  scan input, 4 endpoints), in both modes.
+- electrical: 3 pins over the 320 ps slew limit at SS in both modes, worst
+  ``u_xbar.gen_output[2].u_fifo.data[17]``'s scan input at 395.6 ps and
+  ``_61188_/A`` at 368.7 ps.
+- drc: 136 markers of M6.W.2 (maximum width of a vertical M6 shape, 640 nm)
+  and 24 of V7.M7.EN.1 (V7 enclosure by M7), on the 40 of 198 windows that
+  the deck ran. The first markers lie 5.4 um apart, the pitch of the M5
+  and M6 supply straps (flow/pdn.tcl), so the grid's via stacks are the
+  first suspect. Not analysed further yet.
+
+Routed-block repair trial E1, on a copy of R7's routed database (not a
+flow run): ``make eco`` (flow/eco.tcl) extracted the block and timed it at
+both corners, giving the same figures as the final report (setup -17.3 ps,
+TNS -321.8 ps, hold -13.3 ps). Repair then stopped on RSZ-0074 (the resizer
+asked for global routes, which a routed database does not bring into the
+session) with incremental global routing and again after a fresh
+``global_route`` (which routed no net, since every net had wires). With
+placement estimates and no incremental global routing, it crashed in a
+threshold-voltage swap (``dbInst::swapMaster``). The stage stays a trial
+and make signoff does not use it.

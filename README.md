@@ -10,60 +10,66 @@ sustains one nonzero per cycle at 1.1 GHz in ASAP7, on the memory release in
 which each slice's waiter store is two 128x64 banks (eight single-port macros
 and one 1R1W tag table).
 
-<img src="runs/place.png" alt="Placed block" width="240">
+<img src="runs/layout.png" alt="Routed block" width="240">
 
-The picture is the placed block of run P3, from before scan: the eight
-waiter banks in two back-to-back columns in the east half, the tag table
-north of centre, the merge tree and the streams over the west half. No
-routed layout picture exists yet, because no run has reached GDS.
+The picture is the routed block of run R7 (commit 7153a7a) from its GDS:
+routing metals M2 to M7, the supply straps on M8 and M9 as outlines. The
+eight waiter banks stand in two back-to-back columns in the east half, the
+tag table north of them, the merge tree and the streams over the west half.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit d2200d2
-(specification section 9). Runs R4 (commit 1084359) and R5 (d2200d2)
-are `make signoff` runs from clean clones; their progress and figures are
-below and in `runs/runs.rst` section 7. R5 was stopped in detailed routing
-to free the cores, and R4 was in its third detailed-routing pass (1,901
-violations after the second) when work stopped. Neither has reached GDS, so
-no full sign-off verdict exists: the layout, decks and timing groups of
-`signoff` (placement, macros, grid, routing, antenna, power, ir, drc, lvs,
-corners, parasitics, slack, clocks, electrical) have not run on a routed
-block, and the figures below come from the flow's own reports, sessions of
-the project's own, and `signoff --only` runs with the global-route
-database standing in for the final one. The misses found so far are listed
-in `signoff/pending`: setup and hold after the tree and at global route,
-the rtl check's pairing of unpacked arrays, and the record file that no
-full run has written yet.
+The block is **not signed off**. Run R7 is `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of commit 7153a7a: it reached GDS
+with no routing violation and ran `signoff run signoff/sge.toml` in full
+(runs/runs.rst section 8). Its verdict is a failure, and every miss stands
+in `signoff/pending` with its figure and cause:
 
-Closed so far: full scan in 16 chains stitched by script and traced in CI,
-clock trees with the two domains balanced to each other and the memories
-on the register tree, global routing with no overflow, the hand-off view
-and `make signoff` targets, line and branch coverage in CI, and the RTL
-freeze. Known limits of the design: the first-product latency of
-8 cycles meets its limit with no margin, and with 3 slices (accepted by the
-requirements) the reference model sustains only 992 nonzeros per 1000
-cycles on long columns, so the block is built with 4.
+- One clock pin dropped by the clock tree builder (a fine clock gate in
+  slice 2, eight registers unclocked) fails structure, crossings, equiv,
+  rtl, gatesim, and stops power and ir. Commit 4ccd5ca joins such pins
+  again after the tree; a session on R7's placement shows the drop and the
+  repair, but no full run has used it yet.
+- Setup misses by 24.6 ps (49 endpoints) and hold by 6.0 ps (5 endpoints).
+- Three pins over the slew limit, and two DRC rules broken around the
+  supply grid's vias (160 markers on the windows checked).
+
+Closed: full scan in 16 chains stitched by script and traced in CI, clock
+trees with both domains balanced and the memories on the register tree,
+routing with no overflow and no violation, GDS, the hand-off views,
+`make signoff` from a clean checkout, line and branch coverage in CI, and
+the RTL freeze (specification section 9, with one later change for the rtl
+check). In R7 the sign-off checks design, bench, coverage, mutants, size,
+placement, grid, macros, parasitics, corners, lvs and routing pass.
+
+Open, besides the misses above: a routed-block repair stage (`make eco`)
+that does not complete yet (trial E1), and the known limits of the design:
+the first-product latency of 8 cycles meets its limit with no margin, and
+with 3 slices (accepted by the requirements) the reference model sustains
+only 992 nonzeros per 1000 cycles on long columns, so the block is built
+with 4.
 
 The targets are compared below with the measured figures. Each names the
 run that gave it (see `runs/runs.rst`) and the commit it ran on.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate (FIGURE sustained_nz_per_kcycle) | at least 1000 | 1000 | B5, d2200d2 |
-| First-product latency (FIGURE response_latency_cycles) | at most 8 | 8 | B5, d2200d2 |
-| RTL against the pre-release model, cycle for cycle | exact | exact over 12,979 cycles | B5, d2200d2 |
-| Waiter path slack per slice, no added stage | at least 0 ps | 487.7 ps worst (after global routing, SS, parasitics estimated from placement) | O5, d2200d2 |
-| Setup, SS 0.63 V 100 C, 5% OCV | 0 ps | -54.9 ps, TNS -188 ps at global route (flow report) | R5, d2200d2 |
-| Hold, SS and FF | 0 ps | -43.2 ps after the tree (flow report) | R5, d2200d2 |
+| Sustained rate (FIGURE sustained_nz_per_kcycle) | at least 1000 | 1000 (RTL bench) | R7, 7153a7a |
+| First-product latency (FIGURE response_latency_cycles) | at most 8 | 8 (RTL bench) | R7, 7153a7a |
+| RTL against the pre-release model, cycle for cycle | exact | exact over 12,979 cycles | R7, 7153a7a |
+| Setup, SS 0.63 V 100 C, 5% OCV | 0 ps | -24.6 ps, TNS -467.5 ps, 49 endpoints (sign-off) | R7, 7153a7a |
+| Hold, SS and FF | 0 ps | -6.0 ps at FF, -4.2 ps at SS, 5 endpoints (sign-off) | R7, 7153a7a |
+| Routing | no violation | 0 after 7 passes; DRC 160 markers in 2 rules at the supply grid (sign-off) | R7, 7153a7a |
+| Final netlist against the RTL (sign-off rtl) | pass | fails on R7 (dropped clock pin); passes on the scan-replaced synthesized netlist | R7, 7153a7a; S7, 33aa1cb |
+| Gate-level bench on the final netlist | pass | fails on R7 (dropped clock pin) | R7, 7153a7a |
+| Static IR drop per rail | at most 3% | sign-off: error (no activity); flow's own analysis 1.1% on VDD | R7, 7153a7a |
+| Cells | 96,000 ceiling, 48,000 planned | 50,395 standard cells, 62.8% of the core | R7, 7153a7a |
+| Coverage (lines, branches) | 90% | 100%, 100% | R7, 7153a7a |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | B7, 33aa1cb |
+| Waiter path slack per slice, no added stage | at least 0 ps | 487.7 ps worst (after global routing, SS, placement parasitics) | O5, d2200d2 |
 | SLVT share of cells | at most 32% | 6.62% (after global routing) | O5, d2200d2 |
-| Idle standard-cell power against full load | at most 15% | 4.24% (0.592 of 13.984 mW, netlist after global routing with its clock tree, typical corner, no parasitics) | O5, d2200d2 |
-| Static IR drop per rail | at most 3% | not measured yet (needs the routed block) | |
-| Scan shift through all 16 chains | every chain | 16 of 16 pass (638 or 639 flops on core_clk, 59 on ctl_clk) | O5, d2200d2 |
-| Equivalence, crossings, structure, gate-level bench | pass | pass (netlist after global routing) | S5, d2200d2 |
-| Final netlist against the RTL (sign-off rtl) | pass | fails: 305 of 9,308 registers, because the netlist names unpacked arrays (credits, masks, marker counts) by flat bit and the check pairs them with the wrong RTL registers | S5, d2200d2; S6 |
-| Cells | 96,000 ceiling, 48,000 planned | 46,616 after global routing (62.3% of the core) | R5, d2200d2 |
-| Coverage (lines, branches) | 90% | 100%, 100% | B5, d2200d2 |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | B5, d2200d2 |
+| Idle standard-cell power against full load | at most 15% | 4.24% (netlist after global routing, typical corner, no parasitics) | O5, d2200d2 |
+| Scan shift through all 16 chains | every chain | 16 of 16 pass on the netlist after global routing | O5, d2200d2 |
 
 ## Building and testing
 
@@ -80,8 +86,9 @@ netlist, SPEF and SDC in `build/handoff`), runs `signoff run
 signoff/sge.toml` in full, and then the project's own checks on the routed
 block: the floorplan and scan target check, the waiter-path slack per slice,
 the SLVT share, the four-state reset simulation, the scan shift simulation
-through every chain and the idle power against full load. It takes about
-two hours on 8 threads. `make signoff SIGNOFF_ARGS=--record` also writes the
+through every chain and the idle power against full load. Run R7 took
+about four and a half hours on 8 threads, 2 h 48 min of it in detailed
+routing. `make signoff SIGNOFF_ARGS=--record` also writes the
 run's figures to `runs/signoff.csv`.
 
 Other targets are `make synth`, `make floorplan`, `make place`, `make cts`,
