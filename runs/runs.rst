@@ -331,10 +331,33 @@ followed. The sign-off row is that of ``signoff run`` (slack check, both
 modes; DRC is the count of judged markers); its verdict and each miss are
 listed below.
 
+R7's clock report (scripts/clock_report.tcl in the final stage, extracted
+parasitics), insertion delay at the sinks:
+
+=============  ======  =====  ========  =========  ========  =========
+Clock          Corner  Sinks  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+=============  ======  =====  ========  =========  ========  =========
+core_clk       slow    9,577  379.4     429.0      480.8     101.5
+core_clk       fast    9,577  228.4     262.1      303.2     74.8
+core_clk mem   slow    9      401.3     429.5      458.5     57.2
+core_clk mem   fast    9      239.8     265.9      283.6     43.8
+ctl_clk        slow    62     462.2     465.4      474.5     12.3
+ctl_clk        fast    62     272.2     273.7      275.1     2.9
+=============  ======  =====  ========  =========  ========  =========
+
+The memories' mean arrival equals the registers' (429.5 against 429.0 ps
+at SS), and ctl_clk arrives 36 ps after core_clk's mean at SS.
+
 Sign-off of R7 (``make signoff SIGNOFF_ARGS=--record``, report in the run's
-``build/signoff/sge``). Passed: design, bench, coverage, mutants, size,
-placement, grid, macros, parasitics, corners, lvs, routing, and the checks
-listed after this paragraph where they end. Failed:
+``build/signoff/sge``, 40 minutes): ``SIGNOFF FAIL sge (not signed
+off): 15 passed; failed: gatesim, equiv, rtl, structure, crossings, power,
+ir, drc, clocks, electrical, constrained; open: slack; not applicable:
+lock, frozen, antenna, rebuilt, levels, faults, record``. Passed: design,
+bench (sustained 1000, latency 8, 12,979 cycles), coverage, mutants, size
+(39,279 synthesized cells), placement, grid, macros, parasitics, corners,
+lvs, routing, exceptions, sdc and goals. lock is not applicable in a clone
+outside the project's workspace, and record wrote its 19 figures to
+``runs/signoff.csv`` without comparing. Failed:
 
 - structure (``_65668_.CLK`` undriven), crossings (8 registers
   ``gen_slice[2].u_slice.recycle_queue[4][0..7]`` take no clock), equiv
@@ -348,6 +371,11 @@ listed after this paragraph where they end. Failed:
   between; commit 4ccd5ca joins such pins again in cts_post.tcl (in that
   session the pin joined the leaf net of its neighbour gate and no cell
   clock pin was left open). No full run has used it yet.
+- constrained (the 8 registers' clock pins have no clock, 18 endpoints
+  unconstrained) has the same cause.
+- clocks: port skew of 46.98 ps at SS on core_clk against the limit of
+  45.45 ps; ``u_response.gen_port[0].u_port.pin_ready`` is clocked at
+  476 ps against the mean of 429 ps (2 of 3,011 port registers over).
 - slack: setup -24.6 ps at SS, from ``vrsp_valid[0]`` to the response unit's
   clock gate enable, 49 of 20,100 endpoints, -467.5 ps in all; hold -4.2 ps
   at SS (``u_ctrl.clear_seen`` to ``u_ctrl.clear_toggle``, 1 endpoint) and
@@ -361,6 +389,19 @@ listed after this paragraph where they end. Failed:
   the deck ran. The first markers lie 5.4 um apart, the pitch of the M5
   and M6 supply straps (flow/pdn.tcl), so the grid's via stacks are the
   first suspect. Not analysed further yet.
+
+The project's own checks that make signoff runs after sign-off, on R7's
+final database, netlist and SPEF: the floorplan and scan target check
+passes every item (16 chains whole, longest 639 flops, 9,641 scan flops,
+298 clock-gate test enables on ``scan_en``); the waiter path passes in
+every slice (418.5, 470.4, 414.4 and 394.0 ps worst for slices 0 to 3, SS,
+extracted parasitics); the SLVT share is 7.17%; the four-state reset
+simulation leaves no control output unknown. The scan shift fails on chain
+13 alone (unknown ``scan_out`` after 639 shifts), the chain that holds
+``gen_slice[2].u_slice.recycle_queue[4][0]``, one of the unclocked
+registers. The idle-power check stops with an error: its workload run
+fails on the final netlist (cycle 254, ``prod_row[1]``), for the same
+cause.
 
 Routed-block repair trial E1, on a copy of R7's routed database (not a
 flow run): ``make eco`` (flow/eco.tcl) extracted the block and timed it at

@@ -31,8 +31,16 @@ in `signoff/pending` with its figure and cause:
   again after the tree; a session on R7's placement shows the drop and the
   repair, but no full run has used it yet.
 - Setup misses by 24.6 ps (49 endpoints) and hold by 6.0 ps (5 endpoints).
-- Three pins over the slew limit, and two DRC rules broken around the
-  supply grid's vias (160 markers on the windows checked).
+- Three pins over the slew limit, a port skew 1.5 ps over its limit, and
+  two DRC rules broken around the supply grid's vias (160 markers on the
+  windows checked).
+- The verdict line: `SIGNOFF FAIL sge (not signed off): 15 passed; failed:
+  gatesim, equiv, rtl, structure, crossings, power, ir, drc, clocks,
+  electrical, constrained; open: slack`. The project's own checks on the
+  routed block pass (floorplan and scan targets, waiter path, SLVT share,
+  reset simulation) except the scan shift of the one chain that holds an
+  unclocked register, and the idle power, whose workload run fails on the
+  final netlist for the same cause.
 
 Closed: full scan in 16 chains stitched by script and traced in CI, clock
 trees with both domains balanced and the memories on the register tree,
@@ -62,14 +70,15 @@ run that gave it (see `runs/runs.rst`) and the commit it ran on.
 | Routing | no violation | 0 after 7 passes; DRC 160 markers in 2 rules at the supply grid (sign-off) | R7, 7153a7a |
 | Final netlist against the RTL (sign-off rtl) | pass | fails on R7 (dropped clock pin); passes on the scan-replaced synthesized netlist | R7, 7153a7a; S7, 33aa1cb |
 | Gate-level bench on the final netlist | pass | fails on R7 (dropped clock pin) | R7, 7153a7a |
+| Four-state reset simulation, no unknown control output | none | none (routed block) | R7, 7153a7a |
 | Static IR drop per rail | at most 3% | sign-off: error (no activity); flow's own analysis 1.1% on VDD | R7, 7153a7a |
 | Cells | 96,000 ceiling, 48,000 planned | 50,395 standard cells, 62.8% of the core | R7, 7153a7a |
 | Coverage (lines, branches) | 90% | 100%, 100% | R7, 7153a7a |
 | Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | B7, 33aa1cb |
-| Waiter path slack per slice, no added stage | at least 0 ps | 487.7 ps worst (after global routing, SS, placement parasitics) | O5, d2200d2 |
-| SLVT share of cells | at most 32% | 6.62% (after global routing) | O5, d2200d2 |
-| Idle standard-cell power against full load | at most 15% | 4.24% (netlist after global routing, typical corner, no parasitics) | O5, d2200d2 |
-| Scan shift through all 16 chains | every chain | 16 of 16 pass on the netlist after global routing | O5, d2200d2 |
+| Waiter path slack per slice, no added stage | at least 0 ps | 394.0 ps worst (slice 3, routed block, SS, extracted parasitics) | R7, 7153a7a |
+| SLVT share of cells | at most 32% | 7.17% (routed block) | R7, 7153a7a |
+| Idle standard-cell power against full load | at most 15% | 4.24% (netlist after global routing, typical corner, no parasitics); error on the routed block (workload fails, dropped clock pin) | O5, d2200d2; R7 |
+| Scan shift through all 16 chains | every chain | 15 of 16 on the routed block; chain 13 holds a register of the dropped clock pin | R7, 7153a7a |
 
 ## Building and testing
 
