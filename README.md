@@ -48,7 +48,8 @@ routing with no overflow and no violation, GDS, the hand-off views,
 `make signoff` from a clean checkout, line and branch coverage in CI, and
 the RTL freeze (specification section 9, with one later change for the rtl
 check). In R7 the sign-off checks design, bench, coverage, mutants, size,
-placement, grid, macros, parasitics, corners, lvs and routing pass.
+placement, grid, macros, parasitics, corners, lvs, routing, exceptions,
+sdc and goals pass.
 
 Open, besides the misses above: a routed-block repair stage (`make eco`)
 that does not complete yet (trial E1), and the known limits of the design:
@@ -74,7 +75,7 @@ run that gave it (see `runs/runs.rst`) and the commit it ran on.
 | Static IR drop per rail | at most 3% | sign-off: error (no activity); flow's own analysis 1.1% on VDD | R7, 7153a7a |
 | Cells | 96,000 ceiling, 48,000 planned | 50,395 standard cells, 62.8% of the core | R7, 7153a7a |
 | Coverage (lines, branches) | 90% | 100%, 100% | R7, 7153a7a |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | B7, 33aa1cb |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | R7, 7153a7a |
 | Waiter path slack per slice, no added stage | at least 0 ps | 394.0 ps worst (slice 3, routed block, SS, extracted parasitics) | R7, 7153a7a |
 | SLVT share of cells | at most 32% | 7.17% (routed block) | R7, 7153a7a |
 | Idle standard-cell power against full load | at most 15% | 4.24% (netlist after global routing, typical corner, no parasitics); error on the routed block (workload fails, dropped clock pin) | O5, d2200d2; R7 |
