@@ -101,8 +101,16 @@ export SGE_SDC_FILE           = $(PROJECT_ROOT)/constraints/sge.sdc
 export SGE_CLOCK_REPORT       = $(PROJECT_ROOT)/scripts/clock_report.tcl
 export SGE_BALANCE_BUFFER     = BUFx4_ASAP7_75t_L
 
-export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 0
+# Repair margins (ps). Run R7 had hold +8.9 ps after global-route repair
+# with a 10 ps margin, and -4.2 ps (SS) and -6.0 ps (FF) at sign-off after
+# detailed routing; its flow reading of setup was 7.3 ps better than
+# sign-off's (-17.3 against -24.6 ps). The margins cover both gaps.
+export HOLD_SLACK_MARGIN  = 20
+export SETUP_SLACK_MARGIN = 10
+# Slew repair aims 15% under the Liberty limit: R7's sign-off found three
+# pins over 320 ps at SS after detailed routing (395.6 ps worst, a scan
+# input of a crossbar FIFO register).
+export SLEW_MARGIN = 15
 
 # ----------------------------------------------------------------------------
 # Routing

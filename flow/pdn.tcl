@@ -33,8 +33,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # M6 and M8 both run east-west and M7 carries no straps, so the M8 straps
 # are reached by via stacks from the M5 straps, between the M6 straps. The
 # default via arrays break the V6 to V8 spacing rules, so their cuts are
-# spread to the rule pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# spread to the rule pitch. The stack is also held to 8 rows: across the
+# whole 1.6 um M8 strap (20 and 21 rows) its M6 pad stood 1.536 um tall,
+# over the 0.64 um limit on an M6 shape's vertical width (M6.W.2), and its
+# 21st V7 cut lay past the M7 pad (V7.M7.EN.1); run R7, 160 markers. With
+# 8 rows the M6 and M7 pads are 0.600 um tall and enclose every cut.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------

@@ -8,7 +8,11 @@ module sge_clock_gate (
   output gated_clk
 );
 
-  ICGx1_ASAP7_75t_R u_icg (
+  // SLVT: these are the plan's root gates, clocked about 240 ps ahead of
+  // their registers, and the response gate's enable comes from an input
+  // port. Run R7 missed setup there by 24.6 ps at SS with the RVT cell,
+  // whose enable setup is 48 ps against 29 ps for the SLVT one.
+  ICGx1_ASAP7_75t_SL u_icg (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),
