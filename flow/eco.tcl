@@ -2,18 +2,25 @@
 # eco.tcl : timing repair on the routed block (POST_DETAIL_ROUTE_TCL)
 # ============================================================================
 # After detailed routing the block is extracted, timed at both corners from
-# that extraction, and repaired for setup and hold. Only new and resized
-# cells may move in legalisation; every net whose pins changed loses its
+# that extraction, and its hold misses are mended by delay cells (setup is
+# not repaired here). Only new cells may move in legalisation; every net whose pins changed loses its
 # wires and is routed again, incrementally, with the stage's own router
 # arguments. The slack before and after, both from extracted parasitics,
 # goes to reports/5_2_eco.rpt.
 #
-# Status: a trial that does not complete yet. On run R7's routed database
-# (trial E1) the extraction and the figures before repair ran; repair then
-# stopped twice with RSZ-0074 (the resizer asked for global routes that a
-# routed database does not bring) and, with placement estimates and no
-# incremental global routing, crashed in a threshold-voltage swap
-# (dbInst::swapMaster). make signoff does not use it.
+# Status: a trial that does not complete in the time a session gives it.
+# On run R7's routed database: trial E1 stopped in repair_timing with
+# RSZ-0074 (the resizer asks for global routes, which a routed database
+# does not bring into the session) and crashed with placement estimates;
+# E2 (threshold-voltage swaps off) crashed in the global router's database
+# callback on the first resize (GlobalRouter::addDirtyNet); E3 (a
+# global_route first, which routes no net) and E4 (the global-route guides
+# read back with read_guides) stopped with RSZ-0074 again. E5, this
+# version, leaves repair_timing out and puts delay cells in front of each
+# pin whose hold slack is under the margin: 121 endpoints took 121 cells
+# and 242 nets lost their wires, but detailed routing then took 12.7 min
+# for the first 10% of its first pass on 4 threads, about as long as a
+# whole routing stage, and was stopped. make signoff does not use it.
 #
 # Sourced inside a procedure by the flow, so shared names are global.
 
@@ -66,40 +73,41 @@ proc eco_net_signatures {} {
     return $signatures
 }
 
-# Hold at the memories' inputs. The tree hangs each memory at its feeding
-# registers' mean arrival, so the earliest of them (the slices' next-link
-# registers in run R6) reach the address pins through two muxes ahead of the
-# 50 ps hold time, while the long paths into the same pins keep over 400 ps
-# of setup slack. repair_timing stops there (RSZ-0064), so delay cells go in
-# front of each such pin, one at a time, while setup keeps its margin.
-proc eco_macro_hold {} {
+# Hold by delay cells. repair_timing cannot run on a routed database that
+# has no global routes in the session (see the header), so each endpoint
+# whose hold slack lies under the margin at either corner gets delay cells
+# in front of its pin, one at a time, while the pin's setup slack keeps the
+# setup margin plus the cell's delay. The pin's slack is read again after
+# each cell, from the extraction for unchanged nets and placement estimates
+# for new ones.
+proc eco_hold {} {
     set cell  [get_lib_cells $::env(SGE_ECO_DELAY_CELL)]
     set added 0
+    set left  {}
     unset_dont_use $cell
-    foreach inst [$::block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-                continue
+    set ends {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 100000 \
+                     -endpoint_path_count 1 -slack_max $::env(SGE_ECO_HOLD_MARGIN)] {
+        lappend ends [get_property $end endpoint]
+    }
+    foreach pin $ends {
+        for {set count 0} {$count < 6} {incr count} {
+            set hold  [get_property $pin slack_min]
+            set setup [get_property $pin slack_max]
+            if {$hold eq "INF" || $hold >= $::env(SGE_ECO_HOLD_MARGIN)} {
+                break
             }
-            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-            for {set count 0} {$count < 4} {incr count} {
-                set hold  [get_property $pin slack_min]
-                set setup [get_property $pin slack_max]
-                if {$hold eq "INF" || $hold >= $::env(SGE_ECO_HOLD_MARGIN)
-                    || $setup eq "INF" || $setup < 100} {
-                    break
-                }
-                set name eco_hold_[incr added]
-                insert_buffer -buffer_cell $cell -load_pins $pin \
-                    -buffer_name $name -net_name ${name}_net
+            if {$setup eq "INF" || $setup < $::env(SGE_ECO_SETUP_MARGIN) + 40} {
+                lappend left [get_full_name $pin]
+                break
             }
+            set name eco_hold_[incr added]
+            insert_buffer -buffer_cell [lindex $cell 0] -load_pins $pin \
+                -buffer_name $name -net_name ${name}_net
         }
     }
     set_dont_use $cell
-    eco_log "memory input hold: $added delay cells"
+    eco_log "hold: [llength $ends] endpoints under the margin, $added delay cells; left for want of setup slack: [llength $left] [lrange $left 0 4]"
 }
 
 proc eco_round {round} {
@@ -109,18 +117,14 @@ proc eco_round {round} {
     }
     set before [eco_net_signatures]
 
-    # The resizer estimates changed nets from placement. Incremental global
-    # routing would make it estimate them from global routes, which a routed
-    # database does not bring into the session (RSZ-0074 in trial E1). The
-    # extraction is read again on top, so every unchanged net keeps its
-    # extracted parasitics.
+    # The global router is set up on the routed nets (it routes none), so
+    # that its database callbacks have data when cells are added
+    global_route
     estimate_parasitics -placement
     foreach corner {slow fast} {
         read_spef -corner $corner $::eco_spef
     }
-    repair_timing -setup -setup_margin $::env(SGE_ECO_SETUP_MARGIN) \
-        -hold -hold_margin $::env(SGE_ECO_HOLD_MARGIN) -verbose
-    eco_macro_hold
+    eco_hold
 
     # Only new and resized cells move
     set locked {}

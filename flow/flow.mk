@@ -59,7 +59,7 @@ route: cts
 
 # Timing repair on the routed block, as a stage of its own on a finished
 # routing stage: writes 5_2_route_eco.odb and reports/5_2_eco.rpt. A trial
-# that does not complete yet (runs section 8, E1); not part of make signoff.
+# that does not complete yet (runs section 8, E1 to E5); not part of make signoff.
 .PHONY: eco
 eco:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_stage.tcl) RUN_LOG_NAME_STEM=5_2_eco \
