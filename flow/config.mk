@@ -100,12 +100,21 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SGE_SDC_FILE           = $(PROJECT_ROOT)/constraints/sge.sdc
 export SGE_CLOCK_REPORT       = $(PROJECT_ROOT)/scripts/clock_report.tcl
 export SGE_BALANCE_BUFFER     = BUFx4_ASAP7_75t_L
+# Hold delay cells after the tree's hold repair (cts_post.tcl): the cell,
+# at most this many a pin, and the setup slack (ps) kept above the margin
+export SGE_HOLD_DELAY_CELL    = HB2xp67_ASAP7_75t_L
+export SGE_HOLD_CELLS_PER_PIN = 4
+export SGE_HOLD_SETUP_RESERVE = 40
 
-# Repair margins (ps). Run R7 had hold +8.9 ps after global-route repair
-# with a 10 ps margin, and -4.2 ps (SS) and -6.0 ps (FF) at sign-off after
-# detailed routing; its flow reading of setup was 7.3 ps better than
-# sign-off's (-17.3 against -24.6 ps). The margins cover both gaps.
-export HOLD_SLACK_MARGIN  = 20
+# Repair margins (ps). Run R7's flow read setup 7.3 ps better than
+# sign-off (-17.3 against -24.6 ps); the setup margin covers that gap. R8
+# (602a717) tried a 20 ps hold margin: hold repair at the tree grew the
+# area by 10.1% (57,312 cells at global route against R7's 50,395) and
+# still stopped at the response ports, so the margin is 10 ps again and
+# the endpoints that repair leaves get delay cells (hold_delay_cells in
+# cts_post.tcl; trial T1 on R8's placement: hold +8.9 ps after the tree,
+# 53 cells).
+export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 10
 # Slew repair aims 15% under the Liberty limit: R7's sign-off found three
 # pins over 320 ps at SS after detailed routing (395.6 ps worst, a scan

@@ -252,6 +252,46 @@ repair_timing_helper -setup
 # to 1,010, but freed for the whole flow they became port buffers.
 unset_dont_use HB*_ASAP7*
 repair_timing_helper -hold
+
+# Endpoints that hold repair leaves (RSZ-0064) get delay cells in front of
+# their pin, one at a time, while the pin keeps its setup margin plus the
+# cell's delay. In run R8, repair at the tree and at global route stopped
+# at the response ports' tag registers (-49.5 ps at global route), where an
+# input port reaches the register through its port buffer alone and the
+# register is clocked about 40 ps after the mean at FF, with over 200 ps of
+# setup slack on the same pin.
+proc hold_delay_cells {} {
+    set cell   [lindex [get_lib_cells $::env(SGE_HOLD_DELAY_CELL)] 0]
+    set margin $::env(HOLD_SLACK_MARGIN)
+    set keep   [expr {$::env(SETUP_SLACK_MARGIN) + $::env(SGE_HOLD_SETUP_RESERVE)}]
+    set added  0
+    set left   {}
+    set ends   {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 100000 \
+                     -endpoint_path_count 1 -slack_max $margin] {
+        lappend ends [get_property $end endpoint]
+    }
+    foreach pin $ends {
+        for {set count 0} {$count < $::env(SGE_HOLD_CELLS_PER_PIN)} {incr count} {
+            set hold  [get_property $pin slack_min]
+            set setup [get_property $pin slack_max]
+            if {$hold eq "INF" || $hold >= $margin} {
+                break
+            }
+            if {$setup eq "INF" || $setup < $keep} {
+                lappend left [get_full_name $pin]
+                break
+            }
+            set name hold_delay_[incr added]
+            insert_buffer -buffer_cell $cell -load_pins $pin \
+                -buffer_name $name -net_name ${name}_net
+        }
+    }
+    # puts, since the logger reads braces in cell names as format fields
+    puts [format "Hold delay cells: %d endpoints under %s ps, %d cells, %d left for want of setup slack %s" \
+        [llength $ends] $margin $added [llength $left] [join [lrange $left 0 4] {, }]]
+}
+hold_delay_cells
 set_dont_use HB*_ASAP7*
 
 detailed_placement

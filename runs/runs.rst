@@ -413,3 +413,77 @@ session) with incremental global routing and again after a fresh
 placement estimates and no incremental global routing, it crashed in a
 threshold-voltage swap (``dbInst::swapMaster``). The stage stays a trial
 and make signoff does not use it.
+
+9. Run R8 and the repair trials
+===============================
+
+Changes between R7 and R8 (commit 602a717), each with the R7 report that
+called for it:
+
+- Supply grid: the M5-to-M8 via stacks are held to 8 rows of cuts
+  (``-max_rows 8``). Across the whole 1.6 um M8 strap they had 20 rows (V5,
+  V6) and 21 (V7), so their M6 pad stood 1.536 um tall against the 640 nm
+  limit on an M6 shape's vertical extent (M6.W.2: the deck sizes every M6
+  shape by -320 nm and +320 nm in y), and the 21st V7 cut lay past the M7
+  pad of the stack below it (V7.M7.EN.1). A session that ran only the grid
+  on R7's tap-cell database gave 620 M6 pads of 0.054 x 0.600 um and M7
+  pads that enclose every V6 and V7 cut by 11 nm at both ends.
+- The plan's root clock gates (flow/sge_clock_gate.v) are the SLVT ICG: its
+  enable setup at SS is 28 to 31 ps against 48 to 51 ps for the RVT cell,
+  and R7's worst setup path ended at the response unit's root gate enable.
+- Repair margins: hold 20 ps (was 10), setup 10 ps (was 0), slew 15%.
+  R7 read hold +8.9 ps after global-route repair and -4.2 ps / -6.0 ps at
+  sign-off, and its flow read setup 7.3 ps better than sign-off.
+
+Routed-block repair trials on a copy of R7's routed database, 4 threads
+(flow/eco.tcl; make signoff does not use the stage):
+
+=====  ==============================================  ==================================================
+Trial  Change                                          Result
+=====  ==============================================  ==================================================
+E2     repair_timing without threshold-voltage swaps   crash in the global router's database callback on
+                                                       the first resize (``GlobalRouter::addDirtyNet``
+                                                       from ``dbInst::swapMaster``)
+E3     ``global_route`` first (it routes no net)       RSZ-0074 in repair_timing: no global route for a
+                                                       net it changes
+E4     guides of R7's global route read back           GRT-0008 (read_guides gives no parasitics
+       (``read_guides``), incremental global route     estimate), then RSZ-0074 again
+E5     ``global_route`` first; no repair_timing: a     121 endpoints under the 10 ps hold margin, 121
+       delay cell in front of each hold endpoint       cells; 242 nets lost their wires; detailed routing
+       while setup keeps its margin                    reached 10% of its first pass in 12 min 42 s and
+                                                       was stopped, as slow as a whole routing stage
+=====  ==============================================  ==================================================
+
+E5 is what flow/eco.tcl now holds. Detailed routing on the routed block walks
+the whole die in each pass even for 242 nets, so the stage is no faster than
+routing again; it stays a trial.
+
+Tree trial T1 (not a flow run): R8's placed database (3_place.odb of
+602a717) taken through the tree and global routing again on 4 threads with
+a hold margin of 10 ps in place of 20 and the delay cells of
+``hold_delay_cells`` (flow/cts_post.tcl) after the tree's hold repair.
+Setup repair at the tree gave the same table as R8 (+10.1 ps with the
+10 ps margin), so the thread count did not change it.
+
+========  ==================  ==================  =============  ==========  ==============
+Database  Setup WNS / TNS     Hold WNS / TNS      Cells, util.   Overflow    Wire
+========  ==================  ==================  =============  ==========  ==============
+R7 GRT    -24.7 / -524 ps     +8.9 ps             50,395, 62.8%  0           \-
+R8 GRT    +9.9 / 0 ps         -49.5 / -363 ps     57,312, 66.8%  0           421,692 um
+T1 GRT    -18.6 / -233 ps     +9.6 / 0 ps         50,115, 62.6%  0           395,351 um
+========  ==================  ==================  =============  ==========  ==============
+
+In R8 the 20 ps hold margin made the tree's hold repair grow the area by
+10.1% (11,608 endpoints under the margin), and both it and the repair at
+global route stopped (RSZ-0064) at the response ports' tag registers
+``u_response.gen_port[*].u_port.second_tag[*]``. There the input port
+``vrsp_tag`` reaches the register through its port buffer alone, and the
+register, behind the response unit's root gate and a fine gate, is clocked
+about 40 ps after the port budget's reference register at FF (323.6
+against 282.9 ps in a session on R8's global-route database with placement
+parasitics), while the same pin keeps 234.6 ps of setup slack at SS. In T1
+the tree's hold repair with a 10 ps margin stopped at the same registers
+(-52.8 ps, 4 buffers) and 53 delay cells in front of the pins left the
+tree stage at +8.9 ps of hold and +8.3 ps of setup; global route then
+repaired hold to +9.6 ps (206 hold buffers) and left setup at -18.6 ps.
+The next full run takes T1's settings (commit after 602a717).
