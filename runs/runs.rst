@@ -487,3 +487,115 @@ the tree's hold repair with a 10 ps margin stopped at the same registers
 tree stage at +8.9 ps of hold and +8.3 ps of setup; global route then
 repaired hold to +9.6 ps (206 hold buffers) and left setup at -18.6 ps.
 The next full run takes T1's settings (commit after 602a717).
+
+Run R8 is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
+602a717 on 10 threads. Its figures below were read from its flow logs and
+its sign-off report while the run's folder existed; that folder, its layout
+picture and its record were lost when the machine was replaced before they
+were committed, so ``runs/signoff.csv`` and the picture are still those of
+R7.
+
+=====  ========  ============  ========  ==========  =========  ========  =====  ===============
+Run    Commit    Stage         WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Cells, util.
+=====  ========  ============  ========  ==========  =========  ========  =====  ===============
+R8     602a717   Placement     -29.3     -5,498      -11.0      \-        \-     43,786, 55.5%
+R8     602a717   Clock tree    +10.1     0           -52.9      \-        \-     \-
+R8     602a717   Global route  +9.9      0           -49.5      0         \-     57,312, 66.8%
+R8     602a717   Detail route  \-        \-          \-         \-        0      \-
+R8     602a717   Sign-off      -0.17     -0.17       -55.7      \-        0      \-
+=====  ========  ============  ========  ==========  =========  ========  =====  ===============
+
+Detailed routing took about 2.5 hours in five passes (13,113, 1,281, 712,
+15 and 0 violations). The tree report after the tree: core_clk at SS
+437.3 ps mean insertion and 89.1 ps skew, at FF 269.3 ps and 62.0 ps; the
+memories' clock pins 432.5 ps at SS; ctl_clk 450.4 ps at SS.
+
+The verdict: ``SIGNOFF FAIL sge (not signed off): 16 passed; failed:
+gatesim, equiv, rtl, structure, crossings, power, drc, clocks, constrained;
+open: ir, slack, electrical``. What it showed:
+
+- structure, crossings, equiv, rtl, gatesim, power and drc failed only
+  because their pending rows of R7 found nothing to excuse: no clock pin
+  was dropped (the repair of 4ccd5ca had none to join), and the supply
+  grid's via stacks of 602a717 left no DRC marker. Those rows are gone.
+- slack: setup -0.17 ps at SS on one endpoint (``walk_read_pointer[0]`` to
+  ``u_tag_pool.free[48]``); hold -55.7 ps at SS (8 endpoints, -412 ps),
+  -42.8 ps at TT and -38.4 ps at FF (9 endpoints), in both modes, all at
+  ``u_response.gen_port[*].u_port.second_tag[*]`` from ``vrsp_tag``: the
+  endpoints where the tree's hold repair stops (above, and trial T1).
+- electrical: 49 pins over the 320 ps slew limit at SS (worst 359.8 ps),
+  38 at TT and 59 at FF (worst 361.8 ps), against 3 in R7. Slew repair
+  aimed 15% under the limit at global route, so the extra pins come after
+  it; the larger area of the 20 ps hold margin (66.8% against 62.8%) is the
+  first suspect, not yet shown.
+- ir: 3.63% on VDD (25.4 mV, at a bank macro of slice 3) against 3%, now
+  measured with the workload's activity.
+- clocks failed one item of 17 and constrained one of 20; which items was
+  not read before the report was lost.
+- Own checks: waiter path 419.6 ps worst (pass), SLVT share 6.13% (pass),
+  reset simulation with no unknown control output (pass), all 16 scan
+  chains shift (pass), idle power: error in its make step, cause not read.
+
+10. Run R9
+==========
+
+R9 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=12`` from a clean
+clone of e063e3e (R8's flow with the tree settings of trial T1: a 10 ps
+hold margin and delay cells where the tree's hold repair stops). Its
+``signoff/pending`` was still R7's list, so every check whose R7 miss is
+gone failed on "nothing fails under the pending row"; those rows are gone
+since. Figures after the tree are the flow log's after cts_post.tcl; at
+global route and after, the flow's metrics; sign-off from its report.
+
+=====  ========  ============  ========  ==========  =========  ========  =====  ===============
+Run    Commit    Stage         WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Cells, util.
+=====  ========  ============  ========  ==========  =========  ========  =====  ===============
+R9     e063e3e   Placement     -29.3     -5,498      -11.0      \-        \-     43,786, 55.5%
+R9     e063e3e   Global route  -18.6     -233        +9.6       0         \-     50,115, 62.6%
+R9     e063e3e   Detail route  \-        \-          \-         \-        0      \-
+R9     e063e3e   Final         -25.1     -33.5       -10.1      \-        \-     50,115, 62.6%
+R9     e063e3e   Sign-off      -25.1     -33.5       -4.4       \-        0      \-
+=====  ========  ============  ========  ==========  =========  ========  =====  ===============
+
+Placement and global route repeat R8 and trial T1 to the figure (same
+placement; at global route the same WNS, TNS, hold and cell count as T1),
+so the flow repeats at a fixed thread count. Detailed routing took 2 h 8 min
+in five passes (12,326, 1,184, 734, 15 and 0 violations); the whole run,
+synthesis to the end of sign-off, about 4 h 15 min.
+
+The verdict: ``SIGNOFF FAIL sge (not signed off): 16 passed; failed:
+gatesim, equiv, rtl, structure, crossings, power, drc, electrical,
+constrained; open: ir, slack, clocks``. Each failed check
+failed only on its stale pending row: gatesim passes every test on the
+final netlist from every start, equiv and rtl prove all 327 outputs and
+9,647 registers, structure, crossings and constrained find nothing,
+electrical has no pin over a slew or capacitance limit (worst 292.2 ps
+against 320 ps at SS), power reads 64.17 mW at TT on the workload and
+drc 0 markers on the windows checked. The open checks are the misses:
+
+- slack: setup -25.1 ps at SS on 2 endpoints, to the tag pool's root clock
+  gate enable from a slice's walk counter. The root gate is clocked 171 ps
+  after the clock port at SS, the launching register 459 ps (behind its
+  slice's root gate and five delay buffers that the tree added for
+  balance), so the 452 ps of enable logic has 0.6 ns less than a period.
+  Hold -4.4 ps at FF on 2 endpoints, from the input ``st_last[5]``. Hold at
+  the response ports, R8's miss of -55.7 ps, is met.
+- clocks: clock slew at TT 69.6 ps against 60 ps on 11 of 9,647 clock
+  pins, at slice 0's product registers. Port skew passes at every corner
+  (39.3 ps against 45.45 ps at SS), R7's miss.
+- ir: VDD drops 3.63% (25.4 mV) at a waiter bank of slice 3, against 3%.
+  The macros draw 49.0 mW of the 64.2 mW.
+
+Own checks on the routed block: waiter path 429.9 ps worst (pass), SLVT
+share 7.15% (pass), no unknown control output after reset (pass), all 16
+scan chains shift (pass), floorplan and scan targets (pass); idle power
+below.
+
+Idle power on R9's routed block ended in an error: ``sta`` crashed with
+signal 11 after reading the workload's activity (scripts/window_power.tcl).
+Two diagnostic sessions on the same netlist and idle-window trace, outside
+the flow: without the SPEF the script completed (1.76 mW in the idle
+window, 66% of it the macros' leakage); with the SPEF and the pin count
+left out it crashed again. The crash is in the power calculation with
+parasitics loaded; the check stays an error in the pending list, and no
+idle share on the routed block is claimed.

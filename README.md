@@ -12,74 +12,77 @@ and one 1R1W tag table).
 
 <img src="runs/layout.png" alt="Routed block" width="240">
 
-The picture is the routed block of run R7 (commit 7153a7a) from its GDS:
+The picture is the routed block of run R9 (commit e063e3e) from its GDS:
 routing metals M2 to M7, the supply straps on M8 and M9 as outlines. The
 eight waiter banks stand in two back-to-back columns in the east half, the
 tag table north of them, the merge tree and the streams over the west half.
 
 ## Status
 
-The block is **not signed off**. Run R7 is `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of commit 7153a7a: it reached GDS
+The block is **not signed off**. Run R9 is `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of commit e063e3e: it reached GDS
 with no routing violation and ran `signoff run signoff/sge.toml` in full
-(runs/runs.rst section 8). Its verdict is a failure, and every miss stands
-in `signoff/pending` with its figure and cause:
+(runs/runs.rst section 10). Its verdict is a failure. Its pending list was
+still that of run R7, so nine checks failed only because a pending row
+found nothing to excuse; those rows are gone. What fails is in
+`signoff/pending` with its figure and cause:
 
-- One clock pin dropped by the clock tree builder (a fine clock gate in
-  slice 2, eight registers unclocked) fails structure, crossings, equiv,
-  rtl, gatesim, and stops power and ir. Commit 4ccd5ca joins such pins
-  again after the tree; a session on R7's placement shows the drop and the
-  repair, but no full run has used it yet.
-- Setup misses by 24.6 ps (49 endpoints) and hold by 6.0 ps (5 endpoints).
-- Three pins over the slew limit, a port skew 1.5 ps over its limit, and
-  two DRC rules broken around the supply grid's vias (160 markers on the
-  windows checked).
-- The verdict line: `SIGNOFF FAIL sge (not signed off): 15 passed; failed:
-  gatesim, equiv, rtl, structure, crossings, power, ir, drc, clocks,
-  electrical, constrained; open: slack`. The project's own checks on the
-  routed block pass (floorplan and scan targets, waiter path, SLVT share,
-  reset simulation) except the scan shift of the one chain that holds an
-  unclocked register, and the idle power, whose workload run fails on the
-  final netlist for the same cause.
+- slack: setup misses by 25.1 ps at SS on 2 endpoints, the enable of the
+  tag pool's root clock gate, which is clocked early in the tree; hold
+  misses by 4.4 ps at FF on 2 endpoints from the input `st_last[5]`.
+- clocks: clock slew 69.6 ps at TT against 60 ps on 11 of 9,647 clock
+  pins (slice 0's product registers).
+- ir: VDD drops 3.63% at a waiter bank of slice 3, against 3%.
+- idle power (own check): the static timer crashes (signal 11) reading the
+  routed netlist with its parasitics and the workload's activity, so no
+  idle share is measured on the routed block.
+- The verdict line: `SIGNOFF FAIL sge (not signed off): 16 passed; failed:
+  gatesim, equiv, rtl, structure, crossings, power, drc, electrical,
+  constrained; open: ir, slack, clocks`. Of these, gatesim, equiv, rtl,
+  structure, crossings, power, drc, electrical and constrained found
+  nothing but their stale pending rows.
 
 Closed: full scan in 16 chains stitched by script and traced in CI, clock
 trees with both domains balanced and the memories on the register tree,
-routing with no overflow and no violation, GDS, the hand-off views,
-`make signoff` from a clean checkout, line and branch coverage in CI, and
-the RTL freeze (specification section 9, with one later change for the rtl
-check). In R7 the sign-off checks design, bench, coverage, mutants, size,
-placement, grid, macros, parasitics, corners, lvs, routing, exceptions,
-sdc and goals pass.
+routing with no overflow and no violation, GDS with no DRC marker on the
+windows checked, the hand-off views, `make signoff` from a clean checkout,
+line and branch coverage in CI, and the RTL freeze (specification section
+9, with one later change for the rtl check). In R9 the final netlist is
+proved equal to the RTL and to the synthesized netlist, the gate-level
+bench passes on it, no pin breaks a slew or capacitance limit, and port
+skew is met at every corner.
 
 Open, besides the misses above: a routed-block repair stage (`make eco`)
-that does not complete yet (trial E1), and the known limits of the design:
-the first-product latency of 8 cycles meets its limit with no margin, and
-with 3 slices (accepted by the requirements) the reference model sustains
-only 992 nonzeros per 1000 cycles on long columns, so the block is built
-with 4.
+that does not complete yet (trials E1 to E5), and the known limits of the
+design: the first-product latency of 8 cycles meets its limit with no
+margin, and with 3 slices (accepted by the requirements) the reference
+model sustains only 992 nonzeros per 1000 cycles on long columns, so the
+block is built with 4.
 
 The targets are compared below with the measured figures. Each names the
 run that gave it (see `runs/runs.rst`) and the commit it ran on.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate (FIGURE sustained_nz_per_kcycle) | at least 1000 | 1000 (RTL bench) | R7, 7153a7a |
-| First-product latency (FIGURE response_latency_cycles) | at most 8 | 8 (RTL bench) | R7, 7153a7a |
-| RTL against the pre-release model, cycle for cycle | exact | exact over 12,979 cycles | R7, 7153a7a |
-| Setup, SS 0.63 V 100 C, 5% OCV | 0 ps | -24.6 ps, TNS -467.5 ps, 49 endpoints (sign-off) | R7, 7153a7a |
-| Hold, SS and FF | 0 ps | -6.0 ps at FF, -4.2 ps at SS, 5 endpoints (sign-off) | R7, 7153a7a |
-| Routing | no violation | 0 after 7 passes; DRC 160 markers in 2 rules at the supply grid (sign-off) | R7, 7153a7a |
-| Final netlist against the RTL (sign-off rtl) | pass | fails on R7 (dropped clock pin); passes on the scan-replaced synthesized netlist | R7, 7153a7a; S7, 33aa1cb |
-| Gate-level bench on the final netlist | pass | fails on R7 (dropped clock pin) | R7, 7153a7a |
-| Four-state reset simulation, no unknown control output | none | none (routed block) | R7, 7153a7a |
-| Static IR drop per rail | at most 3% | sign-off: error (no activity); flow's own analysis 1.1% on VDD | R7, 7153a7a |
-| Cells | 96,000 ceiling, 48,000 planned | 50,395 standard cells, 62.8% of the core | R7, 7153a7a |
-| Coverage (lines, branches) | 90% | 100%, 100% | R7, 7153a7a |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | R7, 7153a7a |
-| Waiter path slack per slice, no added stage | at least 0 ps | 394.0 ps worst (slice 3, routed block, SS, extracted parasitics) | R7, 7153a7a |
-| SLVT share of cells | at most 32% | 7.17% (routed block) | R7, 7153a7a |
-| Idle standard-cell power against full load | at most 15% | 4.24% (netlist after global routing, typical corner, no parasitics); error on the routed block (workload fails, dropped clock pin) | O5, d2200d2; R7 |
-| Scan shift through all 16 chains | every chain | 15 of 16 on the routed block; chain 13 holds a register of the dropped clock pin | R7, 7153a7a |
+| Sustained rate (FIGURE sustained_nz_per_kcycle) | at least 1000 | 1000 (RTL bench) | R9, e063e3e |
+| First-product latency (FIGURE response_latency_cycles) | at most 8 | 8 (RTL bench) | R9, e063e3e |
+| RTL against the pre-release model, cycle for cycle | exact | exact over 12,979 cycles | R9, e063e3e |
+| Setup, SS 0.63 V 100 C, 5% OCV | 0 ps | -25.1 ps, TNS -33.5 ps, 2 endpoints (sign-off) | R9, e063e3e |
+| Hold, SS and FF | 0 ps | -4.4 ps at FF, 2 endpoints; +10.7 ps at SS (sign-off) | R9, e063e3e |
+| Clock slew at TT | at most 60 ps | 69.6 ps, 11 of 9,647 clock pins over (sign-off) | R9, e063e3e |
+| Port skew at SS, core_clk | at most 45.45 ps | 39.3 ps (sign-off) | R9, e063e3e |
+| Routing | no violation | 0 after 5 passes; DRC 0 markers (sign-off) | R9, e063e3e |
+| Final netlist against the RTL (sign-off rtl) | pass | 327 outputs and 9,763 registers proved equal | R9, e063e3e |
+| Gate-level bench on the final netlist | pass | every test passes from every start | R9, e063e3e |
+| Four-state reset simulation, no unknown control output | none | none (routed block) | R9, e063e3e |
+| Static IR drop per rail | at most 3% | VDD 3.63%, VSS 2.41% (sign-off, workload activity) | R9, e063e3e |
+| Cells | 96,000 ceiling, 48,000 planned | 50,115 standard cells, 62.6% of the core | R9, e063e3e |
+| Coverage (lines, branches) | 90% | 100%, 100% | R9, e063e3e |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | R9, e063e3e |
+| Waiter path slack per slice, no added stage | at least 0 ps | 429.9 ps worst (routed block, SS, extracted parasitics) | R9, e063e3e |
+| SLVT share of cells | at most 32% | 7.15% (routed block) | R9, e063e3e |
+| Idle standard-cell power against full load | at most 15% | 4.24% (netlist after global routing, typical corner, no parasitics); error on the routed block (timer crash) | O5, d2200d2; R9 |
+| Scan shift through all 16 chains | every chain | 16 of 16 on the routed block | R9, e063e3e |
 
 ## Building and testing
 
@@ -96,9 +99,8 @@ netlist, SPEF and SDC in `build/handoff`), runs `signoff run
 signoff/sge.toml` in full, and then the project's own checks on the routed
 block: the floorplan and scan target check, the waiter-path slack per slice,
 the SLVT share, the four-state reset simulation, the scan shift simulation
-through every chain and the idle power against full load. Run R7 took
-about four and a half hours on 8 threads, 2 h 48 min of it in detailed
-routing. `make signoff SIGNOFF_ARGS=--record` also writes the
+through every chain and the idle power against full load. Run R9 took
+about 4 h 15 min on 12 threads, 2 h 8 min of it in detailed routing. `make signoff SIGNOFF_ARGS=--record` also writes the
 run's figures to `runs/signoff.csv`.
 
 Other targets are `make synth`, `make floorplan`, `make place`, `make cts`,
