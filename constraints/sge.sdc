@@ -83,15 +83,18 @@ set data_inputs  [concat $stream_inputs $vector_inputs $product_inputs $axi_inpu
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-# Timing views are written without drivers, which the model would
-# otherwise count into every arc.
+# Timing views are written without drivers or loads. The model writer
+# counts a port driver into every arc. With parasitics read, OpenSTA keeps
+# a port load that was in place at the first delay calculation after the
+# load is removed, and the writer removes the loads, so each load would be
+# counted once in the model and again by its user.
 if {![info exists ::sge_views]} {
     set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y $clock_ports
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $data_inputs $reset_ports]
-}
 
-set_load 8 $vector_outputs
-set_load 4 [concat $stream_outputs $product_outputs $axi_outputs $scan_outputs]
+    set_load 8 $vector_outputs
+    set_load 4 [concat $stream_outputs $product_outputs $axi_outputs $scan_outputs]
+}
 
 # ----------------------------------------------------------------------------
 # Derates

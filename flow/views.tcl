@@ -50,8 +50,9 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
-# Without port drivers (sge_views), as the constraints say. The mode is
-# left unset, so scan_en stays free and the scan ports keep their arcs.
+# Without port drivers or loads (sge_views), as the constraints say. The
+# mode is left unset, so scan_en stays free and the scan ports keep their
+# arcs.
 set ::clock_tree_built 1
 set ::sge_views        1
 source $::env(VIEW_SDC)

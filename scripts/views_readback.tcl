@@ -23,6 +23,16 @@ set compared {
 }
 set periods {core_clk 909 ctl_clk 1818}
 
+# Every output of each interface, for the spread of clock-to-output
+set interface_outputs [list \
+    stream   core_clk {st_ready*} \
+    vector   core_clk {vreq_valid vreq_tag* vreq_col* vrsp_ready*} \
+    product  core_clk {prod_valid* prod_row* prod_value*} \
+    axi      ctl_clk  {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready
+                       s_axi_rvalid s_axi_rdata* s_axi_rresp*} \
+    scan     core_clk [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} { string cat scan_out\[ $bit \] }] \
+    scan_ctl ctl_clk  {scan_out[15]}]
+
 # The model meets the block within this many ps, or this share of the
 # value, whichever is larger
 set tolerance_ps    3.0
@@ -45,12 +55,19 @@ proc ps {seconds} {
 # neither, so setup is the period less the slack, and hold the negated
 # hold slack.
 proc plain_constraints {file} {
-    global compared periods
+    global compared periods interface_outputs
     set channel [open $file w]
     dict for {clock period} $periods {
         puts $channel "create_clock -name $clock -period $period \[get_ports $clock\]"
     }
     puts $channel "set_propagated_clock \[all_clocks\]"
+    foreach {interface clock patterns} $interface_outputs {
+        set load [expr {$interface eq "vector" ? 8 : 4}]
+        foreach pattern $patterns {
+            puts $channel "set_output_delay 0 -clock $clock \[get_ports {$pattern}\]"
+            puts $channel "set_load $load \[get_ports {$pattern}\]"
+        }
+    }
     foreach {interface clock inputs outputs} $compared {
         set load [expr {$interface eq "vector" ? 8 : 4}]
         foreach port $inputs {
@@ -97,6 +114,19 @@ proc port_timing {channel scene} {
             set early [worst_path data_arrival_time $scene min -from [get_clocks $clock] -to $to]
             puts $channel [list TIMING $interface $port $clock output_max $late]
             puts $channel [list TIMING $interface $port $clock output_min $early]
+        }
+    }
+}
+
+# Late and early clock-to-output of every output with a path
+proc output_spread {channel scene} {
+    global interface_outputs
+    foreach {interface clock patterns} $interface_outputs {
+        foreach port [get_ports $patterns] {
+            set late  [worst_path data_arrival_time $scene max -from [get_clocks $clock] -to $port]
+            set early [worst_path data_arrival_time $scene min -from [get_clocks $clock] -to $port]
+            if {$late eq "none" || $early eq "none"} continue
+            puts $channel [list SPREAD $interface [get_full_name $port] $late $early]
         }
     }
 }
@@ -391,6 +421,7 @@ if {$step eq "block"} {
     plain_constraints $output/plain.sdc
     read_sdc $output/plain.sdc
     port_timing $channel ""
+    output_spread $channel ""
     close $channel
     exit
 }
@@ -467,6 +498,7 @@ if {$step eq "model"} {
     plain_constraints $output/plain.sdc
     read_sdc $output/plain.sdc
     port_timing $channel ""
+    output_spread $channel ""
     close $channel
     exit
 }
@@ -535,7 +567,7 @@ if {$step eq "summary"} {
         }
         set handle [open $output/$file]
         foreach line [split [string trimright [read $handle]] \n] {
-            if {[string match "TIMING *" $line]} continue
+            if {[string match "TIMING *" $line] || [string match "SPREAD *" $line]} continue
             lappend lines $line
             if {[string match "FAIL *" $line]} { incr failures }
         }
@@ -614,6 +646,54 @@ if {$step eq "summary"} {
                           $verdict $corner $interface $port $kind $block $model $difference]
     }
 
+    # Early clock-to-output of every output against the model's one delay
+    set spread_rows {}
+    set earliest {}
+    foreach corner {slow fast} {
+        set ports {}
+        foreach {source file} [list block block_${corner}_plain.txt model model_$corner.txt] {
+            set handle [open $output/$file]
+            foreach line [split [read $handle] \n] {
+                if {[lindex $line 0] ne "SPREAD"} continue
+                lassign $line - interface port late early
+                dict set ports $interface $port $source [list $late $early]
+            }
+            close $handle
+        }
+        dict for {interface members} $ports {
+            set count 0
+            set widest 0.0
+            set ahead 0.0
+            set ahead_port -
+            set block_early {}
+            set model_late {}
+            dict for {port values} $members {
+                if {![dict exists $values block] || ![dict exists $values model]} {
+                    lappend lines [format "%-5s %-7s %-34s %s" FAIL spread "$corner $port" "not timed in both views"]
+                    incr failures
+                    continue
+                }
+                incr count
+                lassign [dict get $values block] late early
+                set model [lindex [dict get $values model] 0]
+                lappend block_early $early
+                lappend model_late $model
+                set widest [expr {max($widest, $late - $early)}]
+                if {$model - $early > $ahead} {
+                    set ahead [expr {$model - $early}]
+                    set ahead_port $port
+                }
+            }
+            if {!$count} continue
+            lappend spread_rows [format "%-5s %-9s %6d %10.2f %10.2f %10.2f %10.2f  %s" $corner $interface $count \
+                                     [tcl::mathfunc::min {*}$block_early] [tcl::mathfunc::min {*}$model_late] \
+                                     $widest $ahead $ahead_port]
+            if {![dict exists $earliest $corner] || $ahead > [lindex [dict get $earliest $corner] 0]} {
+                dict set earliest $corner [list $ahead $interface]
+            }
+        }
+    }
+
     set text [open $::env(READBACK_VIEWS)/readback.txt w]
     puts $text "Read-back of the hand-off views in $views"
     puts $text ""
@@ -624,6 +704,14 @@ if {$step eq "summary"} {
     puts $text ""
     puts $text [format "%-5s %-5s %-9s %-18s %-11s %10s %10s %8s" "" corner interface port kind block model model-block]
     puts $text [join $rows \n]
+    puts $text ""
+    puts $text "Early clock-to-output of every output with a path (ps). The model carries one"
+    puts $text "delay, the late one, so 'ahead' is the most by which the block can drive an"
+    puts $text "output before the model's time; shown, not judged."
+    puts $text ""
+    puts $text [format "%-5s %-9s %6s %10s %10s %10s %10s  %s" corner interface ports "block min" "model min" \
+                    "spread" "ahead" "at port"]
+    puts $text [join $spread_rows \n]
     puts $text ""
     puts $text "Failures: $failures"
     close $text
@@ -645,6 +733,12 @@ if {$step eq "summary"} {
     }
     set spread [join [lmap {corner value} $worst { format "%s %.2f ps" $corner $value }] ", "]
     puts $summary [format "%-29s  %s" "port timing" "$passed of $judged within tolerance, worst $spread"]
+    foreach corner {slow fast} {
+        if {![dict exists $earliest $corner]} continue
+        lassign [dict get $earliest $corner] ahead interface
+        puts $summary [format "%-29s  %s" "early clock-to-output $corner" \
+                           [format "NOTE, up to %.2f ps before the model (%s)" $ahead $interface]]
+    }
     puts $summary "=============================  ========================================================="
     close $summary
 
