@@ -331,3 +331,60 @@ models", section 4, without a run name or commit.
        routing left 2,322 M1 and M2 spacing markers after two passes and
        stopped on DRT-1231, open. Runs R10 to R12 met setup and hold at
        sign-off without it
+   * - 27
+     - Sign-off mutant 7 of the draw with seed 2 holds ``empty`` of merge
+       node 6 (streams 12 and 13) at 1, in the tree's clock gate enable
+       and in DRAINED. It survives every bench test.
+     - None
+     - No fix, because the mutant changes no output. A node pushes a
+       marker only when both its inputs show one, and pops the two
+       together, so node 7 cannot pass on a phase's marker before node 6
+       has. DRAINED needs STOPPED, which holds only when every stream has
+       taken the same number of markers and none is inside a phase, and
+       it needs the stream FIFOs and every other node empty. Node 7 has
+       then passed on every marker, so node 6 has passed on all that it
+       took and is empty too. The gate closes early only while node 6
+       holds the tree's only beats and no stream has a head. Node 6 then
+       waits for node 7, whose inputs open the gate first, so no register
+       that would have changed is stopped.
+     - RTL probe ``survivor_probe`` of the mutant cases on all eleven
+       bench tests, outside sign-off: passed, node 6 never held the
+       tree's only beats with the other DRAINED terms true or with no
+       stream head. ``signoff run signoff/sge.toml --only bench,mutants
+       --seed 2``: survived, 28 of 30 caught, passed
+   * - 28
+     - Sign-off mutant 29 of the draw with seed 2 loads the second entry
+       of stream 9's port FIFO (``second_data``) at every edge of the
+       port clock. It survives every bench test.
+     - None
+     - No fix, because the mutant changes no output in functional mode.
+       The port clock gate opens only for a push, a pop or reset.
+       ``st_ready`` is loaded from the FIFO's room after the edge, so it
+       is low whenever the second entry is full, and no push can come
+       while that entry waits. Its first edge is therefore the pop that
+       moves it to the head, which reads the old value. Only ``scan_en``
+       at 1 opens the gate otherwise, and the sign-off holds that input
+       at 0 because the scan flip-flops then shift.
+     - RTL probe ``survivor_probe`` on all eleven bench tests, outside
+       sign-off: passed, with the second entry waiting in 691,154 port
+       cycles and no port clock edge among them. With ``scan_en`` held
+       at 1 the probe failed in ``bench:random`` seed 1, and the mutant
+       applied by hand failed ``bench:random`` and ``bench:product``.
+       With random data on the idle lanes and ``scan_en`` at 0 the
+       mutant passed ``bench:random``. ``--only bench,mutants --seed 2``:
+       survived, passed
+   * - 29
+     - Sign-off mutant 109 of the draw with seed 2 loads
+       ``stage_underflow_low`` of slice 3's multiplier in every cycle, so
+       a product that waits in the stage register takes that bit from the
+       store's next output. No bench test had an underflowing product
+       wait there, so it survived.
+     - None
+     - No fix; the bench gains a stalled pass of ``bench:product``. Its
+       cases run a second time with each product output ready in 20% of
+       the cycles, so products wait in the multiplier.
+     - ``signoff run signoff/sge.toml --only bench,mutants --seed 2``:
+       mutant 109 caught by ``test=product``, control 20 of 20, passed.
+       The mutant applied by hand fails ``bench:product`` at cycle 2,036
+       (row 4F reads 41800000, expected 0), and passed the test as it
+       was before

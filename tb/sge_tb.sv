@@ -2791,6 +2791,21 @@ module sge_tb;
     wait_quiet(20000, "product cases");
     if (products != 4 * count) fail($sformatf("%0d products for %0d cases", products, 4 * count));
 
+    // The same cases with the outputs mostly stalled. A product then waits
+    // in the multiplier's stage register while the store moves on to other
+    // words, and its result must not follow them.
+    prod_ready_percent = 20;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 4 * count; n++) begin
+      column                   = 32'h4000 + 32'(n);
+      element_override[column] = cases[2 * (n / 4) + 1];
+      add_beat(n % STREAMS, 1'b0, column, 24'(n), cases[2 * (n / 4)]);
+    end
+    add_markers();
+    wait_quiet(40000, "product cases with the outputs stalled");
+    prod_ready_percent = 100;
+    if (products != 8 * count) fail($sformatf("%0d products for %0d cases, twice", products, 4 * count));
+
     stop_and_check("product run");
   endtask
 
