@@ -290,40 +290,43 @@ as changed in commit 2f636a0, R11 gave 13.29% and R12 13.28%.
 9. Hand-off views
 =================
 
-``make views`` builds the views below from the routed block, and run R12
+``make views`` builds the views below from the routed block, and run R13
 built them in its sign-off run. Each Liberty view is written by its own run
 of the timer with one corner loaded, from the block's constraints without
-the port drivers, because a view written with several corners loaded carries
-the slow clock-to-output at the fast corner, and a driver at a clock port
-would be counted into every arc.
+the port drivers and loads. A view written with several corners loaded
+carries the slow clock-to-output at the fast corner, and a driver at a
+clock port would be counted into every arc. A port load would be counted
+twice, because with parasitics read the timer keeps a port load in the
+driver's delay after the model writer has removed it (tests/cases/views).
+Each model therefore gives an output's clock-to-output at no external
+load, with the output pin's own capacitance and a table over the load, and
+the chip's timer adds the load that it puts on the pin.
 
 ``make views-readback`` reads the views back and compares them with the
-routed database and with the block's own timing. In run R12 the read-back
-stopped at its first step on an error in the blockage check of the LEF, and
-it was run again on R12's views after the run with the script of commit
-25008f1 (runs/views_readback.rst); R11's views gave the same figures. The
-table gives what each view was checked with.
+routed database and with the block's own timing, and ``make signoff`` runs
+it after the sign-off. The table gives what each view was checked with in
+run R13 (runs/views_readback.rst).
 
 ======================  ==============================================  ============================================================
 File                    Content                                         Checked with
 ======================  ==============================================  ============================================================
-``sge.gds``             Layout. The kit has no layout of either macro,  R12 sign-off DRC, passed on the 40 windows that the deck ran.
-                        so their cells are empty and must be filled     Read-back: top cell ``sge``, extent equal to the die, 99,420
-                        from the memory release                         instances and the 9 memories placed as in the database
+``sge.gds``             Layout. The kit has no layout of either macro,  R13 sign-off DRC, passed on the 40 of 198 windows that its
+                        so their cells are empty and must be filled     draw ran, and on four further draws (runs/runs.rst section
+                        from the memory release                         12.3). Read-back: top cell ``sge``, extent equal to the die,
+                                                                        99,355 instances and the 9 memories placed as in the
+                                                                        database
 ``sge.lef``             Abstract, pins on their edges, occupied         Read-back: size equal to the die, 1,672 signal pins with no
                         layers blocked                                  difference, every supply shape on its M9 strap, blockages
                                                                         on the layers that the block uses (M1 to M9)
 ``sge_slow.lib``        Timing model at SS, 0.63 V, 100 C               Read-back: 1,674 pins with none absent or extra, operating
                                                                         conditions of the corner. Port timing against the block:
-                                                                        input setup and hold agree, clock-to-output 10.1 to 21.9 ps
-                                                                        later than the block
-``sge_fast.lib``        Timing model at FF                              As above, with clock-to-output 4.8 to 9.9 ps later than the
-                                                                        block
-``sge.v``               Final netlist, scan chains stitched             R12 shift simulation of all 16 chains on this file. R12
+                                                                        every setup, hold and clock-to-output value agrees
+``sge_fast.lib``        Timing model at FF                              As above
+``sge.v``               Final netlist, scan chains stitched             R13 shift simulation of all 16 chains on this file. R13
                                                                         sign-off equivalence to the RTL and gate-level simulation
                                                                         on the final netlist. Read-back: links at SS and FF, 9,641
                                                                         scan flip-flops in 16 chains
-``sge.spef``            Parasitics of the routed block                  R12 waiter-path and idle-power checks, which read it.
+``sge.spef``            Parasitics of the routed block                  R13 waiter-path and idle-power checks, which read it.
                                                                         Read-back: every loaded driver annotated at SS and FF.
                                                                         Sign-off extracts its own parasitics
 ``sge_func.sdc``        Functional-mode constraints as the flow wrote   Read-back at SS and FF with the netlist and SPEF, no unknown
@@ -332,32 +335,75 @@ File                    Content                                         Checked 
 ``sge_scan_shift.sdc``  Shift-mode constraints, likewise                As above
 ======================  ==============================================  ============================================================
 
+9.1 Port timing of the models
+-----------------------------
+
 The port timing comparison takes 22 inputs and 20 outputs spread over the
 interfaces and compares 128 values at SS and FF (setup and hold of each
 input, the clock-to-output of each output) with a tolerance of 3.0 ps or
-1%. The 88 input values agree. The 40 clock-to-output values are out of
-tolerance, with the model later than the block at every output. The cause
-has not been found, and until it is, output timing is better taken from
-the netlist with its SPEF than from the models.
+1%. Both sessions apply the same constraints, with ideal launch at the
+ports, propagated clocks, no uncertainty or derate, and the loads of
+section 3 on the outputs. In run R13 all 128 values agree. The 88 input
+values are equal, and the models' clock-to-output lies at most 2.26 ps
+before the block's at SS and 1.88 ps at FF. The model is the earlier
+because it leaves out the resistance of the wire between the output
+buffer and the pin, in front of the load.
+
+9.2 Early clock-to-output
+-------------------------
+
+A model carries one clock-to-output for each output, the late one, and the
+timer uses it for both setup and hold at the receiving side. The block can
+drive an output earlier than that, since the early path through the clock
+tree and the output logic is faster. The read-back times every output of
+each interface with a path in both views. The table below gives the
+figures of run R13 at FF, in ps, with the loads of section 3. Spread is
+the largest difference between the block's late and early time at one
+output, and ahead is the most by which the block's early time lies before
+the model's value at one output.
+
+===========  =======  =================  =================  ========  ========
+Interface    Outputs  Block, early min   Model min          Spread    Ahead
+===========  =======  =================  =================  ========  ========
+Stream       16       317.73             326.26             11.36     10.85
+Vector       42       310.19             321.67             22.69     20.72
+Product      196      292.84             307.24             16.90     15.47
+AXI          39       295.78             303.99             9.34      9.00
+Scan, core   15       290.22             305.79             21.55     21.32
+Scan, ctl    1        310.24             316.02             6.07      5.78
+===========  =======  =================  =================  ========  ========
+
+The ahead figure is larger than the read-back's tolerance at every
+interface. For hold at the receiving side, the integrator must therefore
+take each output's clock-to-output at FF as the FF model's value less the
+ahead figure of its interface, for example as a hold margin of that size
+on the paths that start at these pins, or time the receiving side against
+the block's netlist and SPEF. At SS the ahead figures are 11.84 to
+46.37 ps, and the same rule applies where the chip checks hold at SS.
+Setup at the receiving side can use the models as they are, since they
+are within 2.26 ps of the block (section 9.1).
 
 10. Known limits and open items
 ===============================
 
 The design has two known limits.
 
-* The first-product latency is 8 cycles (R12 bench), at its limit with no
-  margin.
+* The first-product latency is 8 cycles (R12 and R13 bench), at its limit
+  with no margin.
 * With 3 slices, which the requirements accept, the reference model sustains
   only 992 nonzeros per 1000 cycles on the workload's long columns, because
   all 128 tags come into use. The block is therefore built with 4 slices,
   which sustain 1000.
 
-Run R12 (commit c3e639a) signed the block off, with all 28 applicable
-checks passed. Setup is met by 1.9 ps at SS, at the enable of a fine clock
-gate in the response unit, and hold by 4.1 ps at FF, from ``scan_in[12]``.
-No pin exceeds the 320 ps slew limit (worst 282.2 ps at SS). Run R11 had
-failed only that electrical check, with 1,755 pins over at SS on the
-branches of ``scan_en`` that fanout repair at global route had split, and
-R12 added a second slew repair after global route for it. The views'
-clock-to-output difference of section 9 and the 3-slice rate are held in
-the sign-off pending list.
+Run R13 (commit 2a4d44e, release 1.0.1) signed the block off, with all 28
+applicable checks passed, and repeated every figure of run R12 (commit
+c3e639a, release 1.0) to the digit. Setup is met by 1.9 ps at SS, at the
+enable of a fine clock gate in the response unit, and hold by 4.1 ps at
+FF, from ``scan_in[12]``. No pin exceeds the 320 ps slew limit (worst
+282.2 ps at SS). Run R11 had failed only that electrical check, with 1,755
+pins over at SS on the branches of ``scan_en`` that fanout repair at
+global route had split, and R12 added a second slew repair after global
+route for it. The 3-slice rate is held in the sign-off pending list. The
+models' clock-to-output, late in releases up to 1.0, agrees with the block
+from 1.0.1 on, and the early clock-to-output of section 9.2 must be
+allowed for at the receiving side.

@@ -1,14 +1,11 @@
-Views read-back of run R12
+Views read-back of run R13
 ==========================
 
-Run R12 (c3e639a) built the views in its ``make signoff``, whose own
-read-back stopped in its LEF step (the script of that commit could not
-list a routed wire's layers). The read-back below ran afterwards on the
-same views with scripts/views_readback.tcl of 25008f1 (``make
-views-readback`` in the run's checkout, 2 min 22 s).
-
-The hand-off views were read back by "make views-readback". The table
-gives the checks and their results.
+Run R13 (2a4d44e) built the views in its ``make signoff`` and read them
+back there with ``make views-readback``, which found no failure. The
+models were written without port loads, so that the model writer no
+longer counts each output's load twice (tests/cases/views). The table
+gives the checks and their results, as the read-back wrote them.
 
 =============================  =========================================================
 Check                          Result
@@ -37,50 +34,79 @@ liberty pins at fast           PASS, 1674 pins, 0 ports absent, 0 extra, supplie
 liberty conditions at slow     PASS, model {nom_process 1.0 nom_temperature 100.0 nom_vo
 liberty conditions at fast     PASS, model {nom_process 1.0 nom_temperature 0.0 nom_volt
 liberty arcs slow against fas  PASS, 1598 pins with arcs (max_clock_tree_path 2 min_cloc
-port timing                    88 of 128 within tolerance, worst slow 21.89 ps, fast 9.94 ps
+port timing                    128 of 128 within tolerance, worst slow 2.26 ps, fast 1.88 ps
+early clock-to-output slow     NOTE, up to 46.37 ps before the model (product)
+early clock-to-output fast     NOTE, up to 21.32 ps before the model (scan)
 =============================  =========================================================
 
-The clock-to-output values that differ (block, model, difference in ps):
+Clock-to-output of the compared outputs (block, model, difference in ps):
 
 ::
 
-    FAIL  slow  stream    st_ready[0]        output_max      585.54     596.45    10.91
-    FAIL  slow  stream    st_ready[15]       output_max       585.0      595.6    10.60
-    FAIL  slow  vector    vreq_valid         output_max      564.68     585.87    21.19
-    FAIL  slow  vector    vreq_tag[6]        output_max       602.0     622.71    20.71
-    FAIL  slow  vector    vreq_col[0]        output_max      551.33     572.33    21.00
-    FAIL  slow  vector    vrsp_ready[0]      output_max      543.92     565.81    21.89
-    FAIL  slow  product   prod_valid[0]      output_max      641.43     651.79    10.36
-    FAIL  slow  product   prod_row[95]       output_max      506.32     517.47    11.15
-    FAIL  slow  product   prod_value[8]      output_max      502.74     514.01    11.27
-    FAIL  slow  product   prod_value[127]    output_max      506.69     517.97    11.28
-    FAIL  slow  axi       s_axi_awready      output_max      540.44     551.48    11.04
-    FAIL  slow  axi       s_axi_wready       output_max      540.51     551.74    11.23
-    FAIL  slow  axi       s_axi_bvalid       output_max      540.35     551.64    11.29
-    FAIL  slow  axi       s_axi_bresp[1]     output_max      536.79     548.04    11.25
-    FAIL  slow  axi       s_axi_arready      output_max      535.46      546.8    11.34
-    FAIL  slow  axi       s_axi_rvalid       output_max      530.37     541.65    11.28
-    FAIL  slow  axi       s_axi_rdata[0]     output_max      533.04     544.32    11.28
-    FAIL  slow  axi       s_axi_rdata[31]    output_max      534.62     545.86    11.24
-    FAIL  slow  scan      scan_out[0]        output_max      596.19     606.25    10.06
-    FAIL  slow  scan_ctl  scan_out[15]       output_max       553.1     564.92    11.82
-    FAIL  fast  stream    st_ready[0]        output_max      351.43     356.37     4.94
-    FAIL  fast  stream    st_ready[15]       output_max      350.72      355.6     4.88
-    FAIL  fast  vector    vreq_valid         output_max      342.26      352.0     9.74
-    FAIL  fast  vector    vreq_tag[6]        output_max      361.74     371.23     9.49
-    FAIL  fast  vector    vreq_col[0]        output_max      330.59     340.31     9.72
-    FAIL  fast  vector    vrsp_ready[0]      output_max      329.66      339.6     9.94
-    FAIL  fast  product   prod_valid[0]      output_max      376.16     380.91     4.75
-    FAIL  fast  product   prod_row[95]       output_max      310.71     315.73     5.02
-    FAIL  fast  product   prod_value[8]      output_max      309.26     314.38     5.12
-    FAIL  fast  product   prod_value[127]    output_max      310.93     316.04     5.11
-    FAIL  fast  axi       s_axi_awready      output_max      309.61     314.51     4.90
-    FAIL  fast  axi       s_axi_wready       output_max      310.51     315.53     5.02
-    FAIL  fast  axi       s_axi_bvalid       output_max       309.2     314.35     5.15
-    FAIL  fast  axi       s_axi_bresp[1]     output_max      307.91     312.94     5.03
-    FAIL  fast  axi       s_axi_arready      output_max      308.93     314.02     5.09
-    FAIL  fast  axi       s_axi_rvalid       output_max      304.16     309.29     5.13
-    FAIL  fast  axi       s_axi_rdata[0]     output_max      305.98      311.1     5.12
-    FAIL  fast  axi       s_axi_rdata[31]    output_max      306.27     311.39     5.12
-    FAIL  fast  scan      scan_out[0]        output_max      359.02     364.15     5.13
-    FAIL  fast  scan_ctl  scan_out[15]       output_max      316.31     321.65     5.34
+    PASS  slow  stream    st_ready[0]        output_max      585.54     584.93    -0.61
+    PASS  slow  stream    st_ready[15]       output_max       585.0     584.09    -0.91
+    PASS  slow  vector    vreq_valid         output_max      564.68     562.69    -1.99
+    PASS  slow  vector    vreq_tag[6]        output_max       602.0     599.74    -2.26
+    PASS  slow  vector    vreq_col[0]        output_max      551.33     550.39    -0.94
+    PASS  slow  vector    vrsp_ready[0]      output_max      543.92     543.46    -0.46
+    PASS  slow  product   prod_valid[0]      output_max      641.43     639.91    -1.52
+    PASS  slow  product   prod_row[95]       output_max      506.32     505.95    -0.37
+    PASS  slow  product   prod_value[8]      output_max      502.74     502.56    -0.18
+    PASS  slow  product   prod_value[127]    output_max      506.69      506.5    -0.19
+    PASS  slow  axi       s_axi_awready      output_max      540.44     539.99    -0.45
+    PASS  slow  axi       s_axi_wready       output_max      540.51     540.12    -0.39
+    PASS  slow  axi       s_axi_bvalid       output_max      540.35     540.12    -0.23
+    PASS  slow  axi       s_axi_bresp[1]     output_max      536.79     536.34    -0.45
+    PASS  slow  axi       s_axi_arready      output_max      535.46     535.05    -0.41
+    PASS  slow  axi       s_axi_rvalid       output_max      530.37     530.18    -0.19
+    PASS  slow  axi       s_axi_rdata[0]     output_max      533.04     532.84    -0.20
+    PASS  slow  axi       s_axi_rdata[31]    output_max      534.62     534.39    -0.23
+    PASS  slow  scan      scan_out[0]        output_max      596.19     595.92    -0.27
+    PASS  slow  scan_ctl  scan_out[15]       output_max       553.1     552.79    -0.31
+    PASS  fast  stream    st_ready[0]        output_max      351.43     350.87    -0.56
+    PASS  fast  stream    st_ready[15]       output_max      350.72     349.86    -0.86
+    PASS  fast  vector    vreq_valid         output_max      342.26     340.51    -1.75
+    PASS  fast  vector    vreq_tag[6]        output_max      361.74     359.86    -1.88
+    PASS  fast  vector    vreq_col[0]        output_max      330.59      329.7    -0.89
+    PASS  fast  vector    vrsp_ready[0]      output_max      329.66     329.23    -0.43
+    PASS  fast  product   prod_valid[0]      output_max      376.16     374.73    -1.43
+    PASS  fast  product   prod_row[95]       output_max      310.71     310.38    -0.33
+    PASS  fast  product   prod_value[8]      output_max      309.26      309.1    -0.16
+    PASS  fast  product   prod_value[127]    output_max      310.93     310.75    -0.18
+    PASS  fast  axi       s_axi_awready      output_max      309.61     309.22    -0.39
+    PASS  fast  axi       s_axi_wready       output_max      310.51     310.17    -0.34
+    PASS  fast  axi       s_axi_bvalid       output_max       309.2     308.99    -0.21
+    PASS  fast  axi       s_axi_bresp[1]     output_max      307.91      307.5    -0.41
+    PASS  fast  axi       s_axi_arready      output_max      308.93     308.55    -0.38
+    PASS  fast  axi       s_axi_rvalid       output_max      304.16     303.99    -0.17
+    PASS  fast  axi       s_axi_rdata[0]     output_max      305.98     305.81    -0.17
+    PASS  fast  axi       s_axi_rdata[31]    output_max      306.27     306.06    -0.21
+    PASS  fast  scan      scan_out[0]        output_max      359.02     358.75    -0.27
+    PASS  fast  scan_ctl  scan_out[15]       output_max      316.31     316.02    -0.29
+
+Early clock-to-output of every output with a path (ps). The model carries
+one delay, the late one, so ``ahead`` is the most by which the block can
+drive an output before the model's time. The read-back shows it and does
+not judge it.
+
+::
+
+    corner interface  ports  block min  model min     spread      ahead  at port
+    slow  stream        16     515.19     537.09      25.20      24.62  st_ready[12]
+    slow  vector        42     508.23     532.99      44.31      41.59  vreq_tag[4]
+    slow  product      196     472.15     498.91      46.70      46.37  prod_row[94]
+    slow  axi           39     513.41     530.18      21.62      21.23  s_axi_wready
+    slow  scan          15     469.74     497.45      42.51      42.26  scan_out[5]
+    slow  scan_ctl       1     540.95     552.79      12.15      11.84  scan_out[15]
+    fast  stream        16     317.73     326.26      11.36      10.85  st_ready[12]
+    fast  vector        42     310.19     321.67      22.69      20.72  vreq_tag[1]
+    fast  product      196     292.84     307.24      16.90      15.47  prod_valid[0]
+    fast  axi           39     295.78     303.99       9.34       9.00  s_axi_wready
+    fast  scan          15     290.22     305.79      21.55      21.32  scan_out[7]
+    fast  scan_ctl       1     310.24     316.02       6.07       5.78  scan_out[15]
+
+Before the fix, run R12's models read 10.1 to 21.9 ps later than the block
+at SS and 4.8 to 9.9 ps at FF on all 40 compared outputs, in proportion to
+the port load (about 2.7 ps/fF at SS and 1.2 ps/fF at FF). The same R12
+database with models written without loads gives the figures above to
+the digit, and R13's layout equals R12's.

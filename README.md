@@ -13,76 +13,82 @@ and one 1R1W tag table).
 <img src="runs/block.png" alt="Routed block by unit" width="360">
 
 The picture is the routed block of run R12 (commit c3e639a), drawn from
-its database by `make block-picture`: the nine memories as labelled boxes
-(slice.bank, and the tag table), each standard cell in the colour of its
-unit, and the pins on the four edges in the colour of their interface. Cells
-whose names carry no unit take the unit of their neighbours
-(runs/block.txt gives the key). The streams enter on the west edge, the
-vector interface is on the north edge, the products leave on the east edge
-and the AXI port is on the south edge. runs/layout.png shows the same
-run's GDS.
+its database by `make block-picture`. Run R13, the release run of 1.0.1,
+built the same layout (its DEF and netlist equal R12's byte for byte). The
+picture shows the nine memories as labelled boxes (slice.bank, and the tag
+table), each standard cell in the colour of its unit, and the pins on the
+four edges in the colour of their interface. Cells whose names carry no
+unit take the unit of their neighbours (runs/block.txt gives the key). The
+streams enter on the west edge, the vector interface is on the north edge,
+the products leave on the east edge and the AXI port is on the south edge.
+runs/layout.png shows the same run's GDS.
 
 ## Status
 
-The block is **signed off**: run R12 (`make signoff
-SIGNOFF_ARGS=--record` from a clean clone of c3e639a) reached GDS with no
-routing violation, and `signoff run signoff/sge.toml` gave `SIGNOFF PASS
-sge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+The block is **signed off**: run R13 (`make signoff SIGNOFF_ARGS=--record
+NUM_CORES=12` from a clean clone of 2a4d44e) reached GDS with no routing
+violation, and its `signoff run signoff/sge.toml` gave `SIGNOFF PASS sge:
+28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
 record`. Then `signoff run signoff/sge.toml --release` on the same
-checkout gave `SIGNOFF PASS sge: 29 passed`. Every own check on the routed
-block passes (the table below), except the read-back of the hand-off views, which is listed
-in `signoff/pending`:
+checkout gave `SIGNOFF PASS sge: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`. Every own check on the routed block
+passes, the read-back of the hand-off views included, and `make signoff`
+exited with status 0.
 
-- views read-back (own check): the Liberty models' clock-to-output reads
-  up to 21.9 ps later than the block's own timing at SS and up to 9.9 ps at
-  FF, on 40 of 128 port timing values; the LEF, GDS, netlist, SPEF, mode
-  SDCs and the models' pins, conditions, input setup and hold agree
-  (runs/views_readback.rst). The models carry one clock-to-output for both
-  late and early timing, so they are pessimistic for setup and optimistic
-  for hold at the receiving side; until the cause is found, output timing
-  should be taken from the netlist with its SPEF (integration notes,
-  section 9).
+The Liberty models now agree with the block's own port timing within
+2.26 ps at SS and 1.88 ps at FF on all 128 judged values. Releases up to
+1.0 wrote them while the constraints set the port loads, and OpenSTA kept
+each removed load in the output's base time, so their clock-to-output was
+10 to 22 ps late (tests/cases/views). A model carries one clock-to-output
+per output, and at FF the block can drive an output up to 21.3 ps before
+it, which the integration notes (section 9.2) tell the integrator to allow
+for at the receiving side.
 
 Setup is met by 1.9 ps at SS, at the enable of a fine clock gate in the
 response unit, with no margin to spare. Open besides: the routed-block
 repair stage (`make eco`), whose detailed route does not finish in
-reasonable time (trial E6, not needed by R12), and the known limits of the
-design: the first-product latency of 8 cycles meets its limit with no
-margin, and with 3 slices (accepted by the requirements) the reference
+reasonable time (trial E6, not needed by R12 or R13), and the known limits
+of the design: the first-product latency of 8 cycles meets its limit with
+no margin, and with 3 slices (accepted by the requirements) the reference
 model sustains only 992 nonzeros per 1000 cycles on long columns, so the
-block is built with 4.
+block is built with 4. Three survivors of the mutant check's default draw
+(12, 14 and 22) and two of the draw with `--seed 2` (7 and 29) change no
+output in functional mode; the design review gives the argument and the
+probe for each.
 
-The targets are compared below with the measured figures of run R12
-(`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit
-c3e639a, runs/runs.rst section 11); runs/signoff.csv is its record.
+The targets are compared below with the measured figures of run R13
+(`make signoff SIGNOFF_ARGS=--record NUM_CORES=12` from a clean clone of
+commit 2a4d44e, runs/runs.rst section 12); runs/signoff.csv is its record.
+R13 repeated every figure of R12 to the digit but the RTL simulation time.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R12, c3e639a |
-| Sustained rate (FIGURE sustained_nz_per_kcycle) | at least 1000 | 1000 (RTL bench) | R12, c3e639a |
-| First-product latency (FIGURE response_latency_cycles) | at most 8 | 8 (RTL bench) | R12, c3e639a |
-| RTL against the pre-release model, cycle for cycle | exact | exact over 12,979 cycles | R12, c3e639a |
-| Die area (goal) | at most 18,208 um2 | 18,208 um2, 106.704 x 170.64 um | R12, c3e639a |
-| Setup, SS 0.63 V 100 C, 5% OCV | 0 ps | +1.9 ps (sign-off) | R12, c3e639a |
-| Hold, every corner | 0 ps | +4.1 ps at FF, +7.6 ps at TT, +10.8 ps at SS (sign-off) | R12, c3e639a |
-| Clock slew at TT | at most 60 ps | 49.2 ps (sign-off) | R12, c3e639a |
-| Port skew at SS, core_clk | at most 45.45 ps | 28.1 ps (sign-off) | R12, c3e639a |
-| Data slew | at most 320 ps | 282.2 ps at SS, no pin over at any corner (sign-off) | R12, c3e639a |
-| Routing | no violation | 0 after 5 passes; DRC 0 markers, LVS trace clean (sign-off) | R12, c3e639a |
-| Final netlist against the RTL (sign-off rtl) | pass | 327 outputs and 9,763 registers proved equal | R12, c3e639a |
-| Gate-level bench on the final netlist | pass | every test passes from every start | R12, c3e639a |
-| Static IR drop per rail | at most 3% | VDD 1.70%, VSS 1.33% (sign-off, workload activity) | R12, c3e639a |
-| Power at TT on the workload | \- | 64.09 mW (sign-off) | R12, c3e639a |
-| Cells | 96,000 ceiling, 48,000 planned | 50,931 standard cells, 63.1% of the core | R12, c3e639a |
-| Coverage (lines, branches) | 90% | 100%, 100% | R12, c3e639a |
-| Mutants (all, control) | 85%, 70% | 27 of 30, 20 of 20 | R12, c3e639a |
-| Waiter path slack per slice, no added stage | at least 0 ps | 396.3 ps worst (routed block, SS, extracted) | R12, c3e639a |
-| SLVT share of cells | at most 32% | 7.03% (routed block) | R12, c3e639a |
-| Idle standard-cell power against full load | at most 15% | 13.28% (routed block, extracted) | R12, c3e639a |
-| Four-state reset simulation, no unknown control output | none | none (routed block) | R12, c3e639a |
-| RTL clock gates silent in the idle window | all 26 | all 26, for 1,932 of 1,999 idle cycles | R12, c3e639a |
-| Scan shift through all 16 chains | every chain | 16 of 16 on the routed block | R12, c3e639a |
-| Views read back | agree | all but clock-to-output (runs/views_readback.rst) | R12, c3e639a |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R13, 2a4d44e |
+| Sustained rate (FIGURE sustained_nz_per_kcycle) | at least 1000 | 1000 (RTL bench) | R13, 2a4d44e |
+| First-product latency (FIGURE response_latency_cycles) | at most 8 | 8 (RTL bench) | R13, 2a4d44e |
+| RTL against the pre-release model, cycle for cycle | exact | exact over 12,979 cycles | R13, 2a4d44e |
+| Die area (goal) | at most 18,208 um2 | 18,208 um2, 106.704 x 170.64 um | R13, 2a4d44e |
+| Setup, SS 0.63 V 100 C, 5% OCV | 0 ps | +1.9 ps (sign-off) | R13, 2a4d44e |
+| Hold, every corner | 0 ps | +4.1 ps at FF, +7.6 ps at TT, +10.8 ps at SS (sign-off) | R13, 2a4d44e |
+| Clock slew at TT | at most 60 ps | 49.2 ps (sign-off) | R13, 2a4d44e |
+| Port skew at SS, core_clk | at most 45.45 ps | 28.1 ps (sign-off) | R13, 2a4d44e |
+| Data slew | at most 320 ps | 282.2 ps at SS, no pin over at any corner (sign-off) | R13, 2a4d44e |
+| Routing | no violation | 0 after 5 passes; LVS trace clean (sign-off) | R13, 2a4d44e |
+| DRC (sign-off deck on a draw of windows) | 0 markers | 0 on the run's 40 of 198 windows, and 0 on each of four further draws of 40 (seeds 1 to 4) | R13, 2a4d44e |
+| Final netlist against the RTL (sign-off rtl) | pass | 327 outputs and 9,763 registers proved equal | R13, 2a4d44e |
+| Gate-level bench on the final netlist | pass | every test passes from every start | R13, 2a4d44e |
+| Static IR drop per rail | at most 3% | VDD 1.70%, VSS 1.33% (sign-off, workload activity) | R13, 2a4d44e |
+| Power at TT on the workload | \- | 64.09 mW (sign-off) | R13, 2a4d44e |
+| Cells | 96,000 ceiling, 48,000 planned | 50,931 standard cells, 63.1% of the core | R13, 2a4d44e |
+| Coverage (lines, branches) | 90% | 100%, 100% | R13, 2a4d44e |
+| Mutants (all, control) | 85%, 70% | 27 of 30, 20 of 20 | R13, 2a4d44e |
+| Waiter path slack per slice, no added stage | at least 0 ps | 396.3 ps worst (routed block, SS, extracted) | R13, 2a4d44e |
+| SLVT share of cells | at most 32% | 7.03% (routed block) | R13, 2a4d44e |
+| Idle standard-cell power against full load | at most 15% | 13.28% (routed block, extracted) | R13, 2a4d44e |
+| Four-state reset simulation, no unknown control output | none | none (routed block) | R13, 2a4d44e |
+| RTL clock gates silent in the idle window | all 26 | all 26, for 1,932 of 1,999 idle cycles | R13, 2a4d44e |
+| Scan shift through all 16 chains | every chain | 16 of 16 on the routed block | R13, 2a4d44e |
+| Views read back | agree | every check passes; port timing 128 of 128 within 3 ps or 1% (runs/views_readback.rst) | R13, 2a4d44e |
 
 ## Building and testing
 
@@ -102,9 +108,10 @@ signoff/sge.toml` in full, then the project's own checks on the routed
 block (floorplan and scan targets, waiter-path slack per slice, SLVT share,
 four-state reset simulation, RTL clock-gate bench, scan shift through every
 chain, idle power against full load) and the read-back of the views
-(`make views-readback`). Run R12 took about 1 h 25 min from synthesis to
-the final stage on 12 threads, beside other runs, and 25 min of sign-off. `make signoff
-SIGNOFF_ARGS=--record` also writes the run's figures to runs/signoff.csv.
+(`make views-readback`), and exits with status 0 only when all of them
+pass. Run R13 took 1 h 26 min from synthesis to the final stage on 12
+threads and 2 h 1 min in all. `make signoff SIGNOFF_ARGS=--record` also
+writes the run's figures to runs/signoff.csv.
 
 `make eco` is a routed-block repair stage that is not part of `make
 signoff`: its detailed route passes over the whole block and did not finish
@@ -128,7 +135,7 @@ Python 3 and Tcl. `make model` also needs Debian's `rumur` package. Only
 | `rtl/`, `macros/` | SystemVerilog RTL, one module per file; behavioural SRAM models |
 | `model/` | Cycle-accurate reference model and workload generator; Murphi models |
 | `tb/` | Self-checking top-level testbench; RTL clock-gate and append-queue bench |
-| `tests/cases/` | Generated workload and trace; bad inputs of the own checks |
+| `tests/cases/` | Generated workload and trace; bad inputs of the own checks; smallest cases of tool faults; mutant patches and probe |
 | `constraints/`, `flow/` | SDC for both modes; ORFS settings and Tcl scripts by stage |
 | `scripts/` | Macro set, floorplan check, grid comparison, pictures and the checks that `signoff` does not make |
 | `signoff/` | Sign-off configuration, locked limits, pending items |
@@ -136,18 +143,27 @@ Python 3 and Tcl. `make model` also needs Debian's `rumur` package. Only
 
 ## Release
 
-Release 1.0 is commit c3e639a. Its release run is R12: `make signoff
-SIGNOFF_ARGS=--record NUM_CORES=12` from a clean clone of c3e639a gave
-`SIGNOFF PASS sge: 28 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults, record`, and `signoff run signoff/sge.toml --release` on
-the same checkout then gave `SIGNOFF PASS sge: 29 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults` (its record check compares the
-figures with runs/signoff.csv). The run built the hand-off views in
-`build/handoff`: the GDS, the LEF abstract, Liberty models at SS and FF,
-the final netlist with its 16 scan chains, the SPEF and the SDC of each
-mode. None of them is committed; `make signoff` rebuilds them. Their
-read-back agrees on everything but the models' clock-to-output, which is
-listed in `signoff/pending`, and because of it `make signoff` itself ends
-with an error. The commits after c3e639a change only the records, the
-documents, the wording of the pending list and the views read-back script,
-which `make signoff` runs after the sign-off.
+Release 1.0.1 is commit 2a4d44e, tag v1.0.1. Its release run is R13:
+`make signoff SIGNOFF_ARGS=--record NUM_CORES=12` from a clean clone of
+2a4d44e gave `SIGNOFF PASS sge: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`, every own check and the views'
+read-back passed inside the run, and make exited with status 0. Then
+`signoff run signoff/sge.toml --release` on the same checkout gave
+`SIGNOFF PASS sge: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults` (its record check compares the figures with
+runs/signoff.csv). Sign-off's DRC in both checked 40 of the die's 198
+windows, the same draw, with no marker; four further draws of 40 windows
+each (`signoff run signoff/sge.toml --only drc --seed N`, N from 1 to 4)
+found none either. The report does not name the windows, so how many
+distinct windows the five draws covered is not known (runs/runs.rst
+section 12.3).
+
+The run built the hand-off views in `build/handoff`: the GDS, the LEF
+abstract, Liberty models at SS and FF, the final netlist with its 16 scan
+chains, the SPEF and the SDC of each mode. None of them is committed;
+`make signoff` rebuilds them. Against release 1.0 (commit c3e639a, run
+R12) the layout is unchanged, the Liberty models are new (written without
+port loads), the views' read-back also gives the early clock-to-output of
+every output, and the bench's product test gains a pass with the outputs
+stalled. The commits after 2a4d44e change only the records, the documents,
+the pending list and the mutant cases in tests/cases/mutants.
