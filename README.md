@@ -98,8 +98,8 @@ design, bench, coverage and mutant checks, the RTL clock-gate bench, the
 workload regeneration against the committed workload, the reset simulation
 and the own checks on their bad inputs; once the block is placed it runs the
 early sign-off check, the floorplan and scan chain checks with their failure
-cases, the Vt count and the waiter-path check. A clean-clone run took 12 min
-32 s on this machine beside a flow run.
+cases, the Vt count and the waiter-path check. A clean-clone run of
+1bb06ad with an empty HOME took 11 min 42 s on this machine.
 
 `make signoff` rebuilds the block from an empty flow folder to GDS, writes
 the hand-off views (`make views`: GDS, LEF, Liberty at SS and FF, netlist,
