@@ -30,3 +30,20 @@ The block's constraints set 4 fF or 8 fF on every output, and their port budgets
 ## 3. Workaround
 
 `constraints/sge.sdc` sets no port loads when `::sge_views` is set, as it sets no port drivers, and `flow/views.tcl` sets that variable before it reads the constraints. The models then hold each output's time at no external load, and their users add their own. On run R12's database the models written so agree with the block on all 128 judged values, within 2.26 ps at SS and 1.88 ps at FF, where the models written with the loads failed 40 of them.
+
+## 4. Read-Back on a Model With an Output Missing
+
+The read-back must fail when an output has a path in the block but none in a model. `drop_output_arcs.py` writes a copy of a model without one pin's arcs. Run R13's views were copied to a scratch folder with the FF model so edited, and the model step and the summary of `scripts/views_readback.tcl` were run on it with R13's block results, as follows.
+
+```
+python3 tests/cases/views/drop_output_arcs.py build/handoff/sge_fast.lib "st_ready[12]" VIEWS/sge_fast.lib
+STEP=model READBACK_CORNER=fast READBACK_VIEWS=VIEWS READBACK_DIR=VIEWS/readback ... sta -no_init -no_splash -exit scripts/views_readback.tcl
+STEP=summary READBACK_VIEWS=VIEWS READBACK_DIR=VIEWS/readback ... tclsh scripts/views_readback.tcl
+```
+
+The summary ended with exit status 1 and two failures, the arcs of `st_ready[12]` differing between the SS and FF models, and the new early clock-to-output table's check:
+
+```
+FAIL  spread  fast st_ready[12]                  not timed in both views
+views-readback: 2 failures, see .../readback.txt
+```
