@@ -41,7 +41,7 @@ STEP=model READBACK_CORNER=fast READBACK_VIEWS=VIEWS READBACK_DIR=VIEWS/readback
 STEP=summary READBACK_VIEWS=VIEWS READBACK_DIR=VIEWS/readback ... tclsh scripts/views_readback.tcl
 ```
 
-The summary ended with exit status 1 and two failures, the arcs of `st_ready[12]` differing between the SS and FF models, and the new early clock-to-output table's check:
+The summary ended with exit status 1 and two failures, the arcs of `st_ready[12]` differing between the SS and FF models, and the check of the early clock-to-output table:
 
 ```
 FAIL  spread  fast st_ready[12]                  not timed in both views
