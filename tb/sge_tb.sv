@@ -435,8 +435,8 @@ module sge_tb;
   // --------------------------------------------------------------------------
   // Verdict
   // --------------------------------------------------------------------------
-  // The first failure ends the run, and later ones in the same step are
-  // not printed.
+  // The first failure ends the run with a non-zero exit status, which
+  // $finish would leave at 0.
   logic failed = 1'b0;
 
   function automatic void fail(string reason);
@@ -444,7 +444,7 @@ module sge_tb;
       $display("BENCH FAIL cycle %0d: %s", cycle, reason);
     end
     failed = 1'b1;
-    $finish;
+    $fatal(1, "run failed");
   endfunction
 
   // --------------------------------------------------------------------------
