@@ -20,7 +20,8 @@ their fixes changed the architecture as described. Finding 19 was found by
 the sign-off crossing check on the placed netlist. Findings 22 to 26 are
 misses of the full sign-off runs R8 to R11 and of the routed-block repair
 trials, each with the change that answered it. The cover of each finding
-names the run in which it ran, with its result.
+names the run in which it ran, with its result. Findings DR13 to DR20 are
+those of revision 2 and are given in section 3.
 
 2. Findings
 ===========
@@ -388,3 +389,122 @@ models", section 4, without a run name or commit.
        The mutant applied by hand fails ``bench:product`` at cycle 2,036
        (row 4F reads 41800000, expected 0), and passed the test as it
        was before
+
+3. Revision 2
+=============
+
+Revision 2 adds the tag-stall counter as a functional ECO on the routed
+block of release 1.0.1 (block specification, section 10). The findings below
+concern the plan of that ECO and its RTL change, each with a concrete
+failing case as in section 2. They carry the prefix DR to keep them apart
+from the findings of section 2. Each fix is now in the block specification,
+section 10. The covers run on the patched copy of the sources and on the
+ECO database, and the record of the ECO run gives their results. The fault
+of DR19 was shown by a simulation of the patched control unit alone,
+outside the recorded runs, on the first draft of the RTL patch.
+
+The findings are listed in the table below, in the terms of section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR13
+     - The event register and the counter share one clock gate, enabled by
+       the core reset or the registered event. After reset the gate is
+       shut, so the event register never captures the first stall, and
+       the gate, which only that register can open, stays shut.
+     - Serious
+     - The event register is clocked from a core_clk branch of buffers only,
+       and only the counter sits behind the new gate
+       ``u_ctrl.u_stall_gate``.
+     - Bench case with the tag pool exhausted after a quiet period, count
+       equal to the model's. The gate-level bench on the ECO netlist
+   * - DR14
+     - An event formed from the head's column, the open column and
+       ``next_tag_valid`` alone counts a marker at the root (column 0) while
+       a tag of another column is open. After the marker pops it goes on
+       counting on the root's stale data. And after a tag closes on a low
+       slice in a long column with the pool empty, the head's column still
+       equals the open column, so the stall is missed.
+     - Serious
+     - The full event, with the root's valid, the marker bit and the open
+       flag: ``root_valid && !last && (!tag_open || !same_col) &&
+       !next_tag_valid``.
+     - Bench cases with the exact count: a phase end with every tag out,
+       and a long column split by a low slice with the pool empty.
+       Equivalence with the resynthesized copy
+   * - DR15
+     - The new gate takes its clock from a leaf net near the read-data
+       registers. That leaf lies under the counters' gate, which is shut
+       while all 128 requests are out and nothing else happens, so the
+       cycles of a long stall are lost.
+     - Serious
+     - The new gate's clock input joins a core_clk branch of buffers only,
+       and its arrival is checked against the tree's skew.
+     - Pool-exhausted bench case on the gate-level ECO netlist. Clock
+       report of the ECO database
+   * - DR16
+     - Routing the changed nets in place repeats trial E6: detailed-route
+       passes over the whole block of 36 minutes each, markers at pins
+       everywhere, and DRT-1231. The router also moves neighbouring nets
+       and clock wires.
+     - Serious
+     - The untouched database is routed first in the ECO session and
+       compared with the routing stage's result. Where the router still
+       moves other nets, the changed nets are routed in a scratch session
+       from the DEF with the rest held as special wiring, and spliced in.
+     - The ECO run, whose record gives the passes, the markers and the
+       nets that moved
+   * - DR17
+     - Stitching the new core flip-flops into the nearest chain puts them
+       on chain 15, the ctl_clk chain beside the read-data registers, which
+       then holds two domains. Any stitch also changes the scan input of
+       one existing register, which the frozen logic check reports.
+     - Serious
+     - One group in the core_clk chain that holds the control unit's
+       counters. The rewired register is listed among the frozen
+       exceptions with its reason.
+     - Own check: scan shift simulation through every chain of the ECO
+       netlist. Floorplan and scan check. Sign-off ``frozen``
+   * - DR18
+     - The stated motive assumed that long columns exhaust the tags. With
+       1,024 waiters (768 with three slices) and 128 tags, a long column
+       exhausts its slices first, which this counter does not count.
+     - Minor
+     - The motive is to tell tag starvation apart from waiter and request
+       back-pressure.
+     - Bench case with short columns and withheld responses, which shows
+       the counter rising
+   * - DR19
+     - ``tag_stall_count`` adds one at every edge of ``u_stall_gate`` and
+       has no enable of its own, against the rule that every register
+       behind a gate holds its value by its own enable (block
+       specification, section 6.4). With the gates held open, as the bench
+       was run for revision 1 (run B5), the register counts every core
+       cycle. A gate enable widened by a later change or a slip in the ECO
+       then changes ``TAG_STALL_COUNT``.
+     - Minor
+     - The counter adds one only when ``tag_stall`` is set, as the other
+       counters do with their events, so the gate saves power and changes
+       no result.
+     - The bench on the patched copy. The bench has not been rerun with
+       every gate held open for revision 2
+   * - DR20
+     - Copying only the cones of the new registers leaves the read-data
+       and response registers on the old logic. A read of 0x028 then
+       returns 0 with ``SLVERR``, a write there gets ``SLVERR``, and
+       ``ID`` still reads 0x53474501. Equivalence with the resynthesized
+       copy fails at ``s_axi_rdata[31:0]``, ``s_axi_rresp[1]`` and
+       ``s_axi_bresp[1]``.
+     - Serious
+     - The read-data and response registers keep their next-state logic,
+       and a patch gate after it adds the counter's word at 0x028, the new
+       ``ID`` bits and the map entry of 0x028, for reads and for writes.
+     - Equivalence with the resynthesized copy. The bench's register map
+       case (``ID``, 0x028 and 0x02C) on the gate-level ECO netlist

@@ -21,6 +21,11 @@ handshakes, the end-of-phase markers, the product format, the registers, and
 what each reset does. Internal timing is given in the block specification
 (document "Gilleleje-SGE block specification").
 
+Releases 1.0 and 1.0.1 are revision 1 of the block, and release 1.1 is
+revision 2. Revision 2 adds the tag-stall counter of section 4.1 and a new
+``ID``. It has the same ports and behaves as revision 1 in every other
+respect. A statement that names no revision holds for both.
+
 2. Ports
 ========
 
@@ -183,22 +188,29 @@ The registers are 32 bits wide at word addresses. Status, error and counter
 registers live in the core domain and are read as levels. ``CTRL`` lives in
 the control domain. Counters wrap at 2^32.
 
-==========  =================  =====  ============  =====================================================
-Address     Name               Type   Reset         Content
-==========  =================  =====  ============  =====================================================
-0x000       ``ID``             RO     0x53474501    Block identifier
-0x004       ``CONFIG``         RO     see below     [7:0] SLICES, [15:8] streams (16), [23:16] tag bits
-                                                    (7), [31:24] index bits (8)
-0x008       ``CTRL``           RW     0             [0] ENABLE
-0x00C       ``STATUS``         RO     0x5           [0] DRAINED, [1] ENABLED (core's copy of ENABLE),
-                                                    [2] STOPPED (every stream stopped)
-0x010       ``ERROR``          W1C    0             [0] STALE_RESPONSE
-0x014       ``NZ_COUNT``       RO     0             Nonzeros taken by the coalescer
-0x018       ``PHASE_COUNT``    RO     0             Phase markers taken by the coalescer
-0x01C       ``REQUEST_COUNT``  RO     0             Vector requests transferred
-0x020       ``PRODUCT_COUNT``  RO     0             Products transferred
-0x024       ``DROP_COUNT``     RO     0             Responses dropped
-==========  =================  =====  ============  =====================================================
+==========  ===================  =====  ============  ========  ==============================================
+Address     Name                 Type   Reset         Revision  Content
+==========  ===================  =====  ============  ========  ==============================================
+0x000       ``ID``               RO     0x53474501    1         Block identifier, [7:0] revision
+0x000       ``ID``               RO     0x53474502    2         Block identifier, [7:0] revision
+0x004       ``CONFIG``           RO     see below     1, 2      [7:0] SLICES, [15:8] streams (16), [23:16] tag
+                                                                bits (7), [31:24] index bits (8)
+0x008       ``CTRL``             RW     0             1, 2      [0] ENABLE
+0x00C       ``STATUS``           RO     0x5           1, 2      [0] DRAINED, [1] ENABLED (core's copy of
+                                                                ENABLE), [2] STOPPED (every stream stopped)
+0x010       ``ERROR``            W1C    0             1, 2      [0] STALE_RESPONSE
+0x014       ``NZ_COUNT``         RO     0             1, 2      Nonzeros taken by the coalescer
+0x018       ``PHASE_COUNT``      RO     0             1, 2      Phase markers taken by the coalescer
+0x01C       ``REQUEST_COUNT``    RO     0             1, 2      Vector requests transferred
+0x020       ``PRODUCT_COUNT``    RO     0             1, 2      Products transferred
+0x024       ``DROP_COUNT``       RO     0             1, 2      Responses dropped
+0x028       ``TAG_STALL_COUNT``  RO     0             2         Core cycles in which a nonzero waits for a
+                                                                free tag (section 4.1)
+==========  ===================  =====  ============  ========  ==============================================
+
+In revision 1 the address 0x028 is outside the register map. In both
+revisions 0x02C and every other address that is not listed above is outside
+it.
 
 ``ENABLE`` lets the streams run. When it is cleared, every stream stops after
 the marker of the newest phase that any stream has started, and a stream that
@@ -211,6 +223,52 @@ stream is stopped.
 Writing 1 to ``ERROR.STALE_RESPONSE`` clears it. The clear is a command from
 the control domain that the core sees exactly once. A drop in the same cycle
 as the clear leaves the bit set.
+
+4.1 Tag-stall counter
+---------------------
+
+``TAG_STALL_COUNT`` lets software tell a shortage of tags apart from
+back-pressure by the waiter slices and by the vector buffer. In every core
+cycle the coalescer looks at the head of the merged stream (block
+specification, section 3.1), and the cycle is counted when all of the
+following hold.
+
+* The head is a nonzero, not an end-of-phase marker.
+* No tag is open, or the open tag has another column than the head.
+* The tag pool offers no tag (block specification, section 3.2).
+
+A tag is in use from the cycle in which it opens until its response has
+been taken and walked. The table below applies the rule to the usual
+cases.
+
+=======  ==================================================================
+Counted  Cycle
+=======  ==================================================================
+Yes      A nonzero of a new column waits while all 128 tags are in use
+Yes      A column change closes the open tag, and no tag is free for the
+         new column
+Yes      The rest of a column split by a short slice (section 3.2) waits
+         for a tag and none is free, although its column is that of the
+         tag just closed
+Yes      A new column waits for request room or for its slice, and no tag
+         is free either
+No       An end-of-phase marker at the head, also with every tag in use
+No       A nonzero of the open tag's column, appended or waiting for its
+         slice
+No       A new column that waits only for request room (``vreq_ready``
+         low) or only for its slice
+No       No head, also in the cycles after a marker has been taken
+=======  ==================================================================
+
+A long column runs its slices short of waiter entries before it uses up
+the tags (1,024 entries, or 768 with three slices, against 128 tags), and
+those cycles are not counted. Tags run out when many short columns wait
+for their responses. An idle block counts nothing, because the pool then
+has free tags.
+
+A counted cycle reaches the register two core cycles late, as a nonzero
+reaches ``NZ_COUNT``. A read returns every counted cycle that ended at least
+two core edges before the edge that accepts its address.
 
 5. Resets
 =========
@@ -233,13 +291,15 @@ stopped until software sets it.
 
 A core reset alone keeps ``CTRL`` and clears everything in the core domain:
 beats, open and outstanding tags, waiters, products, status, errors and
-counters. The AXI slave accepts no address or write data from the control
-edge at or before the one at which the core logic enters reset until at least
-one control cycle after it leaves. An error clear written just before a core
-reset may be lost with the error bit that the reset clears anyway. The fetchers, the vector
-buffer and the row accumulators must be reset with the core, and the phase
-must be restarted from its beginning, since the block has forgotten which
-streams had ended their phase and which requests were outstanding.
+counters. In revision 2 this includes ``TAG_STALL_COUNT`` and a stall cycle
+that has not reached it yet. The AXI slave accepts no address or write data
+from the control edge at or before the one at which the core logic enters
+reset until at least one control cycle after it leaves. An error clear
+written just before a core reset may be lost with the error bit that the
+reset clears anyway. The fetchers, the vector buffer and the row accumulators
+must be reset with the core, and the phase must be restarted from its
+beginning, since the block has forgotten which streams had ended their phase
+and which requests were outstanding.
 
 5.3 Control reset alone
 -----------------------
@@ -247,7 +307,7 @@ streams had ended their phase and which requests were outstanding.
 A control reset alone clears ``CTRL.ENABLE`` and the AXI slave, and aborts an
 access in progress. The core sees ``ENABLE`` fall: the streams stop at a
 common phase boundary, and every nonzero that was accepted produces its
-product.
+product. The counters keep their values, ``TAG_STALL_COUNT`` among them.
 
 6. Verification plan
 ====================

@@ -749,3 +749,178 @@ both readings name bit by bit in the same way; the logic is unchanged. The
 check then passed on the synthesized and scan-replaced netlist (run S7,
 9,763 of 9,763 registers), and the bench, coverage and mutant figures
 stayed as they were (run B7).
+
+10. Revision 2
+==============
+
+10.1 Purpose
+------------
+
+Release 1.1 is revision 2 of the block. It adds the tag-stall counter
+``TAG_STALL_COUNT`` at 0x028 and sets the revision field of ``ID`` to 2, as
+given in the interface specification, sections 4 and 4.1. The change is
+made as a functional ECO on the routed database of release 1.0.1 (run R13,
+commit 2a4d44e). The floorplan, the macros, the grid and every existing cell
+stay in place, and ``rtl/``, ``macros/``, ``constraints/`` and ``flow/``
+stay as they were frozen.
+
+The root of the merge tree waits for one of three things: a free tag, waiter
+entries in the due slice, or room for a vector request. Revision 1 counts
+none of these waits. The counter lets software tell tag starvation apart
+from waiter and request back-pressure. Four slices hold 1,024 waiters (768
+with three) against 128 tags, so a long column runs its slices short before
+it runs out of tags, and the count rises when short columns wait for their
+responses.
+
+10.2 RTL change
+---------------
+
+The event is formed in the coalescer from the terms of section 3.1, in which
+``next_tag_valid`` is the valid bit of the tag pool's next-tag register.
+
+::
+
+    stall = root_valid && !last && (!tag_open || !same_col) && !next_tag_valid
+
+It is registered once beside its source and counted in the control unit, as
+the other counters' events are, so a read sees the count two core cycles
+late. The new cells are listed below.
+
+==========================  ================  ====  ============================  ================
+Cell                        Unit              Bits  Clock                         Reset
+==========================  ================  ====  ============================  ================
+``u_coalesce.tag_stall``    ``sge_coalesce``  1     core_clk ahead of every gate  Core logic reset
+``u_ctrl.u_stall_gate``     ``sge_ctrl``      \-    core_clk ahead of every gate  Opens in reset
+``u_ctrl.tag_stall_count``  ``sge_ctrl``      32    ``u_stall_gate``              Core logic reset
+==========================  ================  ====  ============================  ================
+
+The new gate is an ``sge_clock_gate``. It is enabled by the core logic reset
+or ``tag_stall``, and ``scan_en`` is its test enable. In idle the pool
+offers a tag, so the gate stays closed. The event register sits ahead of
+every gate, because a gate that only the event could open would never open
+after reset. The counter has a gate of its own, because the counters' gate
+``u_ctrl.u_core_gate`` stays shut through a long stall with every tag out
+and no other event. Like every other register behind a gate, the counter
+holds by its own enable, and adds one only when ``tag_stall`` is set
+(design review, finding DR19).
+
+The control unit's read-data multiplexer gains the counter as one more
+input, the address map gains 0x028, and ``ID_VALUE`` becomes 0x53474502. No
+port changes.
+
+The path from the counter to the read-data registers (``s_axi_rdata``) runs
+from core_clk to ctl_clk and is timed in one core period, as for the other
+counters (section 6.1). The address decode from ``s_axi_araddr`` to the
+read-data and response registers stays in the control domain and is timed
+in the control period. The new gate is clocked ahead of the counter behind
+it, so its enable has less than a period (section 6.4), and that enable runs
+from the event register near the centre of the block to the south edge. The
+record of the ECO run gives the slack of these paths.
+
+10.3 Sources and reference netlist
+----------------------------------
+
+The frozen sources are never patched in place. The RTL change is the patch
+``eco/rtl.patch``, and ``make eco-src`` copies ``rtl/``, ``macros/``,
+``model/`` and ``tb/`` to ``build/eco/src`` and applies it there, with the
+model and bench patches of ``eco/`` where they exist. ``make eco-synth``
+runs the frozen synthesis script on the copy. Its netlist is the reference
+of the ECO. The new logic is taken from it, and equivalence compares the ECO
+database with it.
+
+10.4 Netlist edit
+-----------------
+
+No tool computes a functional patch, so the change is copied from the
+reference netlist into the routed database. The fan-in cones of the new
+registers and gate are copied as synthesis mapped them. Register names match
+between the two netlists, while gate and net names do not, so each input of
+a cone is connected to the existing net that a query finds from the register
+or port driving it, or to a copy of that net behind the base's buffers
+nearer to the new cells. The gates that the edit leaves without loads are
+swept.
+
+The existing registers whose next state changes (``s_axi_rdata[31:0]``,
+``s_axi_rresp[1]`` and ``s_axi_bresp[1]``) keep their next-state logic. A
+patch gate after it adds what revision 2 changes, with the decode of 0x028
+and 0x000 from ``s_axi_araddr`` and the write address register, the read
+accept and the control reset:
+
+=========================  ================================================
+Register                   Next state in revision 2
+=========================  ================================================
+``s_axi_rdata[0]``         Old next state, cleared on an accepted read of 0x000, or the count's bit at 0x028
+``s_axi_rdata[1]``         Old next state, set on an accepted read of 0x000, or the count's bit at 0x028
+``s_axi_rdata[31:2]``      Old next state, or the count's bit on an accepted read of 0x028
+``s_axi_rresp[1]``         Old next state, cleared on an accepted read of 0x028
+``s_axi_bresp[1]``         Old next state, cleared when a write to 0x028 is performed
+=========================  ================================================
+
+The old next state is zero at 0x028 and holds ``ID`` bits [1:0] at 01 at
+0x000, so these terms give exactly the read multiplexer and map of
+revision 2, which equivalence with the reference netlist proves.
+
+A cone input is taken from its source through a buffer when the source
+has less than 20 ps of setup slack, so that the source's own path sees only
+the buffer's input. Only new nets and nets touched by the edit are repaired.
+
+10.5 Placement
+--------------
+
+The new cells are placed in free sites beside the cells they connect to,
+with every existing cell locked. The event register and its cone sit beside
+the coalescer near the centre of the block. The counter, its gate and the
+added read-data logic sit beside the control unit's read-data registers at
+the south edge.
+
+10.6 Clocks
+-----------
+
+The event register and the clock input of ``u_stall_gate`` each join a
+core_clk net that reaches the root through buffers only. A leaf net under
+another gate is never used, since that gate can be shut while the stall
+goes on. The clock arrival at the new flip-flops is checked against the skew
+of the core_clk registers, 90.7 ps at SS (section 6.5), which release 1.0.1
+kept.
+
+10.7 Scan
+---------
+
+Every new flip-flop is a scan flip-flop. The 33 new flip-flops are stitched
+as one group into the core_clk chain that holds the control unit's counters,
+and never into chain 15, the ctl_clk chain (integration notes, section 6).
+The counters' chain then holds at most 672 flip-flops (638 or 639 before),
+within the limit of 700. The stitch changes the scan input of one existing
+register, which the frozen logic check reports, so that register is named
+with its reason among the sign-off's frozen exceptions.
+
+10.8 Routing
+------------
+
+The nets whose pins changed lose their wires and are routed again. In trial
+E6, detailed routing of changed nets in place ran passes over the whole
+block of 36 minutes each, left markers at pins everywhere and stopped on
+DRT-1231. The router also moves neighbouring nets and clock wires. The
+untouched database is therefore routed first in the ECO session and compared
+with the routing stage's result. Where the router still moves other nets,
+the changed nets are routed in a scratch session read from the DEF, with
+every other net held as special wiring, and their wiring is spliced into the
+database.
+
+10.9 Targets
+------------
+
+The ECO's own targets are given below against the routed database of
+release 1.0.1.
+
+================  ============================  ==================
+Figure            Target                        Base
+================  ============================  ==================
+Cells added       At most 1% of the base (509)  50,931 cells
+Nets rerouted     At most 5% of the base        Nets of the base
+================  ============================  ==================
+
+The cells added, the nets rerouted, the slack of the new paths, the clock
+arrivals and the chain lengths of revision 2 are given in the record of the
+ECO run in the run records. Revision 2 is signed off with a configuration
+of its own that keeps the block's limits.
