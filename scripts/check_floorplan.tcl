@@ -483,17 +483,42 @@ group "supply layers" {
         [expr {[llength $problems] ? [join $problems ", "] : "VDD and VSS straps on [join $supply_layers /], pins on $supply_pin_layer"}]
 }
 
-# Placement leaves signal nets unrouted. A routed database is refused
-# rather than passed, since its wires are not read here.
+# Placement leaves signal nets unrouted. On a routed database every layer
+# of every signal wire is read. M1 is a signal layer here, because the
+# router reaches the cell pins on it.
 group "signal layers" {
-    set routed 0
+    set routed   0
+    set used     {}
+    set outside  {}
+    set decoder  [odb::dbWireDecoder]
     foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            incr routed
+        set wire [$net getWire]
+        if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+            continue
+        }
+        incr routed
+        $decoder begin $wire
+        while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
+            if {$layer eq "NULL"} {
+                continue
+            }
+            set name [$layer getName]
+            dict incr used $name
+            if {$name ni $signal_layers && ![dict exists $outside $name]} {
+                dict set outside $name [clean [$net getName]]
+            }
         }
     }
-    item "signal layers" [expr {!$routed && [dict get $settings MAX_ROUTING_LAYER] eq [lindex $signal_layers end]}] \
-        [expr {$routed ? "$routed routed nets, wires not checked here" : "signals limited to [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], no wiring yet"}]
+    set top_ok [expr {[dict get $settings MAX_ROUTING_LAYER] eq [lindex $signal_layers end]}]
+    if {!$routed} {
+        set detail "signals limited to [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], no wiring yet"
+    } elseif {[dict size $outside]} {
+        set detail "$routed routed nets, wiring on [join [lmap {layer net} $outside {format "%s (net %s)" $layer $net}] {, }]"
+    } else {
+        set detail "$routed routed nets on [join [lsort -dictionary [dict keys $used]] /], target [join $signal_layers /]"
+    }
+    item "signal layers" [expr {$top_ok && ![dict size $outside]}] $detail
 }
 
 # ----------------------------------------------------------------------------
@@ -662,6 +687,177 @@ group "chain domain" {
     }
     item "chain domain" [expr {![llength $problems] && [dict size $chains] == $chain_count}] \
         [expr {[llength $problems] ? [join [lrange $problems 0 3] ", "] : "chains by clock: $on_clock"}]
+}
+
+# ----------------------------------------------------------------------------
+# Chain files
+# ----------------------------------------------------------------------------
+
+# Chain files, when given, must describe the chains as traced. They are in
+# the format of the stitching step, "chainN clock length" in scan_chains.txt
+# and "chainN flop" from scan_in[N] on in scan_order.txt.
+proc chain_file_lines {path} {
+    set handle [open $path]
+    set lines {}
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        if {![regexp {^chain(\d+)\s+(\S+)(?:\s+(\d+))?\s*$} $line -> index first second]} {
+            error "unparsed line in [file tail $path]: $line"
+        }
+        lappend lines [list $index $first $second]
+    }
+    close $handle
+    if {![llength $lines]} {
+        error "[file tail $path] lists no chain"
+    }
+    return $lines
+}
+
+set chains_path [input SCAN_CHAINS]
+if {$chains_path ne ""} {
+    group "chain file" {
+        set listed   {}
+        set problems {}
+        foreach line [chain_file_lines $chains_path] {
+            lassign $line index clock length
+            if {$length eq "" || [dict exists $listed $index]} {
+                error "chain$index listed twice or without a length in [file tail $chains_path]"
+            }
+            dict set listed $index [list $clock $length]
+        }
+        foreach index [lsort -integer [dict keys $listed]] {
+            if {$index >= $chain_count} {
+                lappend problems "chain$index listed, not built"
+            }
+        }
+        for {set index 0} {$index < $chain_count} {incr index} {
+            if {![dict exists $listed $index]} {
+                lappend problems "chain$index not listed"
+                continue
+            }
+            lassign [dict get $listed $index] clock length
+            set traced [expr {[dict exists $chains $index] ? [llength [dict get $chains $index]] : 0}]
+            if {$length != $traced} {
+                lappend problems "chain$index $length flops listed, $traced traced"
+            }
+            if {$clock ne [lindex $chain_clocks $index]} {
+                lappend problems "chain$index listed on $clock"
+            }
+        }
+        set lengths [lmap index [lsort -integer [dict keys $listed]] {lindex [dict get $listed $index] 1}]
+        item "chain file" [expr {![llength $problems]}] \
+            [expr {[llength $problems] ? [join [lrange $problems 0 3] ", "] : "[file tail $chains_path] as traced, [dict size $listed] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"}]
+    }
+}
+
+set order_path [input SCAN_ORDER]
+if {$order_path ne ""} {
+    group "chain order" {
+        set listed {}
+        foreach line [chain_file_lines $order_path] {
+            dict lappend listed [lindex $line 0] [lindex $line 1]
+        }
+        set problems {}
+        set flops 0
+        for {set index 0} {$index < $chain_count} {incr index} {
+            set traced [expr {[dict exists $chains $index] ? [lmap flop [dict get $chains $index] {clean [$flop getName]}] : {}}]
+            set names  [expr {[dict exists $listed $index] ? [dict get $listed $index] : {}}]
+            incr flops [llength $names]
+            for {set position 0} {$position < max([llength $traced], [llength $names])} {incr position} {
+                if {[lindex $traced $position] ne [lindex $names $position]} {
+                    set found  [expr {$position < [llength $traced] ? [lindex $traced $position] : "the chain end"}]
+                    set wanted [expr {$position < [llength $names] ? [lindex $names $position] : "the chain end"}]
+                    lappend problems "chain$index flop $position is $found, listed $wanted"
+                    break
+                }
+            }
+        }
+        foreach index [dict keys $listed] {
+            if {$index >= $chain_count} {
+                lappend problems "chain$index listed, not built"
+            }
+        }
+        item "chain order" [expr {![llength $problems]}] \
+            [expr {[llength $problems] ? [join [lrange $problems 0 2] ", "] : "[file tail $order_path] as traced, $flops flops each at its listed place"}]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Scan group of a change
+# ----------------------------------------------------------------------------
+
+# Flops added by a change are named by register (u_ctrl.tag_stall_count
+# stands for every bit), and must follow one another in the chain that holds
+# the host register.
+proc register_of {name} {
+    regsub {\$.*$} $name {} name
+    regsub {\[\d+\]$} $name {} name
+    return $name
+}
+
+set group_registers [input SCAN_GROUP]
+if {$group_registers ne ""} {
+    group "scan group" {
+        set target [input SCAN_GROUP_FLOPS]
+        set host   [input SCAN_GROUP_HOST]
+        if {![string is integer -strict $target] || $host eq ""} {
+            error "SCAN_GROUP needs SCAN_GROUP_FLOPS and SCAN_GROUP_HOST"
+        }
+        set members 0
+        foreach inst [$block getInsts] {
+            if {[regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]
+                && [register_of [clean [$inst getName]]] in $group_registers} {
+                incr members
+            }
+        }
+        set places {}
+        set host_chains {}
+        dict for {index flops} $chains {
+            set position 0
+            foreach flop $flops {
+                set register [register_of [clean [$flop getName]]]
+                if {$register in $group_registers} {
+                    dict lappend places $index $position
+                }
+                if {$register eq $host} {
+                    dict set host_chains $index 1
+                }
+                incr position
+            }
+        }
+
+        set problems {}
+        if {$members != $target} {
+            lappend problems "$members flops of [join $group_registers {, }], target $target"
+        }
+        if {[dict size $places] > 1} {
+            lappend problems "split over chains [join [dict keys $places] {, }]"
+        }
+        if {[dict size $host_chains] != 1} {
+            lappend problems "$host in [dict size $host_chains] chains"
+        }
+        set detail ""
+        if {[dict size $places] == 1} {
+            lassign [dict keys $places] index
+            set positions [dict get $places $index]
+            set first [lindex $positions 0]
+            set last  [lindex $positions end]
+            if {$last - $first + 1 != [llength $positions]} {
+                lappend problems "chain$index holds them apart, [llength $positions] flops between places $first and $last"
+            }
+            if {[llength $positions] != $members} {
+                lappend problems "[expr {$members - [llength $positions]}] flops of the group in no chain"
+            }
+            if {[dict size $host_chains] == 1 && [lindex [dict keys $host_chains] 0] != $index} {
+                lappend problems "chain$index holds them, $host is in chain[lindex [dict keys $host_chains] 0]"
+            }
+            set detail "[llength $positions] flops at places $first to $last of chain$index, beside $host"
+        }
+        item "scan group" [expr {![llength $problems] && $members > 0}] \
+            [expr {[llength $problems] ? [join $problems ", "] : $detail}]
+    }
 }
 
 group "scan coverage" {

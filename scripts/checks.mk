@@ -8,6 +8,10 @@ CHECK_SPEF    ?=
 CHECK_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 SCAN_NETLIST  ?= $(FLOW_RESULTS)/6_final.v
 SCAN_CHAINS   ?= $(FLOW_RESULTS)/scan_chains.txt
+CHECK_DESIGN  ?= design.json
+GATE_BENCH    ?= tb/sge_gate_tb.sv
+GATE_COUNT    ?= 26
+IDLE_THREADS  ?= 4
 
 OPENROAD_CHECK = openroad -no_init -no_splash -exit
 CASES          = tests/cases
@@ -26,19 +30,21 @@ check-waiter-path: macros
 	    $(OPENROAD_CHECK) scripts/waiter_path.tcl
 
 check-idle-power: macros
-	scripts/idle_power $(CHECK_NETLIST) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --build $(CHECKS_DIR)/idle
+	scripts/idle_power $(CHECK_NETLIST) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --design $(CHECK_DESIGN) \
+	    --threads $(IDLE_THREADS) --build $(CHECKS_DIR)/idle
 
 check-vt: macros
 	VT_DESIGN=$(CHECK_DB) $(OPENROAD_CHECK) scripts/vt_share.tcl
 
 check-reset:
-	scripts/reset_sim --build $(CHECKS_DIR)/reset
+	scripts/reset_sim --design $(CHECK_DESIGN) --build $(CHECKS_DIR)/reset
 
 check-gates:
-	scripts/gate_sim --build $(CHECKS_DIR)/gates
+	scripts/gate_sim --design $(CHECK_DESIGN) --testbench $(GATE_BENCH) --gates $(GATE_COUNT) \
+	    --build $(CHECKS_DIR)/gates
 
 check-scan:
-	scripts/scan_sim $(SCAN_NETLIST) $(SCAN_CHAINS) --build $(CHECKS_DIR)/scan
+	scripts/scan_sim $(SCAN_NETLIST) $(SCAN_CHAINS) --design $(CHECK_DESIGN) --build $(CHECKS_DIR)/scan
 
 check-scan-case:
 	scripts/scan_sim $(CASES)/scan/sge_scan.v $(CASES)/scan/chains.txt --build $(CHECKS_DIR)/scan-case
