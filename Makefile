@@ -14,6 +14,8 @@ help:
 
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
+include eco/checks.mk
 
 # ----------------------------------------------------------------------------
 # Verification
@@ -64,11 +66,16 @@ check-floorplan-fail:
 # The source checks run beside the flow, and the checks on the placed
 # database run together once placement is done. CI_JOBS must cover the
 # flow and the seven source checks at once.
-CI_JOBS           = 8
-CI_SOURCE_CHECKS  = mutants bench coverage check-own-fail workload check-reset check-gates
+CI_JOBS           = 11
+CI_SOURCE_CHECKS  = mutants bench coverage check-own-fail workload check-reset check-gates \
+                    eco-source-checks bench-exit
 CI_PLACED_CHECKS  = early check-waiter-path check-chains-fail check-floorplan-fail check-vt check-floorplan
 
-.PHONY: ci-placed
+.PHONY: ci-placed eco-source-checks
+
+# Revision 2: the patched copy is made once, then its checks run side by side
+eco-source-checks: eco-src
+	$(MAKE) --no-print-directory -j4 --output-sync=target eco-bench eco-coverage eco-mutants tag-stall
 
 ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-placed $(CI_SOURCE_CHECKS)

@@ -62,8 +62,8 @@ route: cts
 # in a second, and writes 5_2_route_eco.odb and reports/5_2_eco.rpt. Its
 # detailed routing passes over the whole block, so a round costs about as
 # much as the routing stage. Not part of make signoff.
-.PHONY: eco
-eco:
+.PHONY: repair
+repair:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_stage.tcl) RUN_LOG_NAME_STEM=5_2_eco_extract \
 	    SGE_ECO_STEP=extract
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_stage.tcl) RUN_LOG_NAME_STEM=5_2_eco \
@@ -164,20 +164,42 @@ block-picture: $(FLOW_RESULTS)/6_final.gds
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole level from a clean flow folder, then sign-off and the project's
-# own checks on the final layout. Both run, and either failure fails.
+# Both levels from a clean build: the frozen block to GDS and its sign-off
+# beside the revision 2 ECO on its routed database, the ECO's sign-off and
+# hand-off views, then the project's own checks on both databases. Every
+# part runs, and any failure fails.
 SIGNOFF_OUT  = build/signoff/sge
 SIGNOFF_ARGS ?=
 
 signoff:
-	rm -rf $(FLOW_WORK) $(HANDOFF_DIR)
-	$(MAKE) views
+	rm -rf $(FLOW_WORK) $(HANDOFF_DIR) $(ECO_DIR) build/signoff build/checks build/checks-eco
+	$(MAKE) final
+	$(MAKE) -k -j2 --output-sync=target signoff-base signoff-eco; \
+	status=$$?; \
+	for level in base eco; do \
+	    echo "make signoff: $$level `cat build/signoff/$$level.status 2>/dev/null || echo missing`"; \
+	    grep -qx 0 build/signoff/$$level.status 2>/dev/null || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: signoff-base signoff-eco
+
+signoff-base:
+	mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/sge.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-floorplan checks CHECK_DB=$(FLOW_RESULTS)/6_final.odb \
 	    CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
-	$(MAKE) views-readback || status=1; \
-	exit $$status
+	echo $$status > build/signoff/base.status
+
+signoff-eco:
+	mkdir -p build/signoff
+	status=0; \
+	$(MAKE) eco && \
+	{ signoff run signoff/sge_eco.toml --out $(SIGNOFF_OUT)_eco $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) -k eco-checks || status=1; \
+	  $(MAKE) eco-views || status=1; } || status=1; \
+	echo $$status > build/signoff/eco.status
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

@@ -21,6 +21,7 @@ parser.add_argument("--title", help="last legend line (default: database file na
 parser.add_argument("--width", type=int, default=360)
 parser.add_argument("--spread", action="store_true",
                     help="give unnamed gates the unit of their named neighbours")
+parser.add_argument("--new-cells", help="file of cell names drawn as the revision 2 change")
 args = parser.parse_args()
 
 # Units by top-level instance name
@@ -36,8 +37,10 @@ UNITS = [
     ("slice 3",  0xa8e6b0, ["gen_slice[3]"]),
     ("crossbar", 0xff66cc, ["u_xbar"]),
     ("control",  0xc8a070, ["u_ctrl", "u_core_reset", "u_ctl_reset"]),
+    ("revision 2", 0xffffff, []),
     ("other",    0x5a5a5a, []),
 ]
+REVISION = len(UNITS) - 2
 OTHER = len(UNITS) - 1
 
 # Pins by name prefix
@@ -53,7 +56,14 @@ MACRO_FILL = 0x3a4a7a
 PHYSICAL   = {"CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "CORE_ANTENNACELL"}
 
 
+NEW_CELLS = set()
+if args.new_cells:
+    NEW_CELLS = set(line.strip() for line in open(args.new_cells) if line.strip())
+
+
 def unit_of(name):
+    if name.replace("\\", "") in NEW_CELLS:
+        return REVISION
     top = name.replace("\\", "").split(".")[0]
     for index, (_, _, prefixes) in enumerate(UNITS):
         for prefix in prefixes:

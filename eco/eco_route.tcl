@@ -1,0 +1,299 @@
+# ============================================================================
+# eco_route.tcl : routing and fill of the revision 2 edit
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(ECO_SCRIPTS)/eco_lib.tcl
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_EDITED)
+read_sdc $::env(ECO_BASE)/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set ::block [ord::get_db_block]
+set ::db    [ord::get_db]
+
+proc eco_row_index {boxes} {
+    set index [dict create]
+    foreach box $boxes {
+        dict lappend index [lindex $box 1] $box
+    }
+    return $index
+}
+
+proc eco_overlaps {box} {
+    lassign $box x0 y0 x1 y1
+    if {![dict exists $::occupied_index $y0]} {
+        return 0
+    }
+    foreach other [dict get $::occupied_index $y0] {
+        lassign $other a0 b0 a1 b1
+        if {$x0 < $a1 && $a0 < $x1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# ----------------------------------------------------------------------------
+# Nets whose pins changed lose their wires
+# ----------------------------------------------------------------------------
+
+eco_step unwire {
+    set handle [open $::env(RESULTS_DIR)/eco_changed_nets.txt]
+    set ::changed [split [string trim [read $handle]] "\n"]
+    close $handle
+    set destroyed 0
+    foreach name $::changed {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+            error "ECO: changed net $name is not in the database"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    write_def $::env(RESULTS_DIR)/eco_before_route.def
+    eco_note "unwire: [llength $::changed] changed nets, $destroyed of them had wires"
+}
+
+# ----------------------------------------------------------------------------
+# Every other net held as special wiring
+# ----------------------------------------------------------------------------
+
+# Read back from the database, the untouched block shows the detailed
+# router about 1,800 M1 and M2 spacing markers that the routing stage did
+# not leave and sign-off does not find, and from its fourth pass the router
+# rips up nets at markers, which reworked the whole block in trial E6. The
+# router leaves special nets alone and reports no marker between two of
+# them, so every net that keeps its wire is held as special wiring of the
+# same shapes, with its own wire set aside, until the changed nets are
+# routed. A held net also lets go of its cell pins, because the router
+# crashes writing access points for the pins of a special signal net.
+proc eco_hold_net {net} {
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [odb::dbWirePathShape_shape_get $piece]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set point [odb::dbWirePathShape_point_get $piece]
+                odb::dbSBox_create $swire $via [$point getX] [$point getY] STRIPE
+            } else {
+                # The router reads a box as a centre line and a width, so a
+                # box odd in both directions is widened by one unit.
+                set box [$shape getBox]
+                set x1 [$box xMax]
+                if {[$box dx] % 2 && [$box dy] % 2} {
+                    incr x1
+                }
+                odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] $x1 [$box yMax] STRIPE
+            }
+        }
+    }
+    $wire detach
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    $net clearGuides
+    set pins [$net getITerms]
+    foreach iterm $pins {
+        $iterm disconnect
+    }
+    $net setSpecial
+    return [list $wire $pins $guides]
+}
+
+proc eco_release_net {net held} {
+    lassign $held wire pins guides
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    foreach guide $guides {
+        lassign $guide layer via x1 y1 x2 y2 congested
+        odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+    }
+    $wire attach $net
+}
+
+# Nets with wiring on M1 to M3 over a new cell stay free, so that the
+# router can move them where they meet a new cell's pin access
+proc eco_new_cell_bins {margin bin} {
+    set handle [open $::env(RESULTS_DIR)/eco_new_cells.txt]
+    set names [split [string trim [read $handle]] "\n"]
+    close $handle
+    set ::new_boxes [dict create]
+    foreach plain $names {
+        set inst [eco_inst_by_plain $plain]
+        if {$inst eq "NULL"} {
+            error "ECO: new cell $plain is not in the database"
+        }
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $margin}]
+        set y0 [expr {[$box yMin] - $margin}]
+        set x1 [expr {[$box xMax] + $margin}]
+        set y1 [expr {[$box yMax] + $margin}]
+        for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+            for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+                dict lappend ::new_boxes "$i,$j" [list $x0 $y0 $x1 $y1]
+            }
+        }
+    }
+    return [llength $names]
+}
+
+proc eco_over_new_cell {net bin} {
+    set wire [$net getWire]
+    set box [$net getTermBBox]
+    set near {}
+    for {set i [expr {([$box xMin] - $bin) / $bin}]} {$i <= ([$box xMax] + $bin) / $bin} {incr i} {
+        for {set j [expr {([$box yMin] - $bin) / $bin}]} {$j <= ([$box yMax] + $bin) / $bin} {incr j} {
+            if {[dict exists $::new_boxes "$i,$j"]} {
+                lappend near {*}[dict get $::new_boxes "$i,$j"]
+            }
+        }
+    }
+    if {![llength $near]} {
+        return 0
+    }
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [odb::dbWirePathShape_shape_get $piece]
+            if {[$shape isVia]} {
+                continue
+            }
+            if {[[$shape getTechLayer] getName] ni {M1 M2 M3}} {
+                continue
+            }
+            set rect [$shape getBox]
+            foreach other $near {
+                lassign $other x0 y0 x1 y1
+                if {[$rect xMin] < $x1 && $x0 < [$rect xMax] && [$rect yMin] < $y1 && $y0 < [$rect yMax]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+eco_step hold {
+    set bin 5000
+    set cells [eco_new_cell_bins 500 $bin]
+    set ::held {}
+    set free 0
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        if {[eco_over_new_cell $net $bin]} {
+            incr free
+            continue
+        }
+        lappend ::held $net [eco_hold_net $net]
+    }
+    eco_note "hold: [expr {[llength $::held] / 2}] nets held as special wiring, $free nets over the $cells new cells left free"
+}
+
+# ----------------------------------------------------------------------------
+# Global and detailed routing of the changed nets
+# ----------------------------------------------------------------------------
+
+# Guides come from a global route with the routing stage's layer settings,
+# and the detailed router runs with the stage's arguments.
+eco_step route {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+    set arguments {}
+    append_env_var arguments dbProcessNode -db_process_node 1
+    append_env_var arguments OR_SEED -or_seed 1
+    append_env_var arguments OR_K -or_k 1
+    append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    lappend arguments -droute_end_iter $::env(ECO_ROUTE_PASSES)
+    global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
+
+    set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+    file delete $report
+    detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+        -verbose 1 {*}$arguments
+
+    foreach {net saved} $::held {
+        eco_release_net $net $saved
+    }
+    write_def $::env(RESULTS_DIR)/eco_after_route.def
+    exec python3 $::env(ECO_SCRIPTS)/net_diff.py $::env(RESULTS_DIR)/eco_before_route.def \
+        $::env(RESULTS_DIR)/eco_after_route.def $::env(RESULTS_DIR)/eco_changed_nets.txt \
+        $report > $::env(REPORTS_DIR)/eco_rerouted.txt
+    set handle [open $::env(REPORTS_DIR)/eco_rerouted.txt]
+    foreach line [split [string trim [read $handle]] "\n"] {
+        if {[string match ROUTE* $line]} {
+            eco_note $line
+        }
+    }
+    close $handle
+    if {![design_is_routed -verbose]} {
+        error "ECO: unrouted nets after the detailed route"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Fill: the base's fillers where they still fit, then new ones
+# ----------------------------------------------------------------------------
+
+eco_step fill {
+    set handle [open $::env(RESULTS_DIR)/eco_fillers.txt]
+    set restored 0
+    set dropped 0
+    set occupied {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE"} {
+            set box [$inst getBBox]
+            lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set ::occupied_index [eco_row_index $occupied]
+    while {[gets $handle line] >= 0} {
+        lassign $line name master x y orient
+        set cell [$::db findMaster $master]
+        set box [list $x $y [expr {$x + [$cell getWidth]}] [expr {$y + [$cell getHeight]}]]
+        if {[eco_overlaps $box]} {
+            incr dropped
+            continue
+        }
+        set inst [odb::dbInst_create $::block $cell $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr restored
+    }
+    close $handle
+    filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
+    check_placement
+    global_connect
+    eco_note "fill: $restored fillers of the base kept, $dropped under new cells, gaps filled anew"
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force $::env(ECO_BASE)/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}
