@@ -23,6 +23,29 @@ streams enter on the west edge, the vector interface is on the north edge,
 the products leave on the east edge and the AXI port is on the south edge.
 runs/layout.png shows the same run's GDS.
 
+## Revision 2
+
+Revision 2 (release 1.1, planned) adds the tag-stall counter
+`TAG_STALL_COUNT` at 0x028 and sets the `ID` revision field to 2
+(doc/interface.rst, section 4.1). It is made as a functional ECO on the
+routed block of release 1.0.1: `eco/rtl.patch`, `eco/model.patch` and
+`eco/tb.patch` are applied to a copy of the sources (`make eco-src`), the
+copy is synthesized with the frozen script (`make eco-synth`), and `make
+eco` edits the routed database, routes the changed nets and runs the final
+stage. `signoff/sge_eco.toml` is its sign-off configuration.
+
+Revision 2 is **not signed off** and release 1.1 has **not** been made. The
+patched copy passes the sign-off command's lock, design and bench checks
+(16 of 16 runs, sustained rate 1000, latency 8), coverage (601 of 601
+lines, 271 of 271 branches) and mutants (27 of 30 and 20 of 20; 28 of 30
+with `--seed 2`), and the RTL clock-gate bench with 27 gates. The ECO's
+trials (runs/eco.rst) routed the changed nets with no marker, 560 nets
+rerouted and 275 cells added, but that database had the counter flops'
+clocks unconnected, and the rerun with the fix, the final stage, the
+sign-off run of `sge_eco`, its own checks and its views have not run.
+`make signoff` now runs both levels and has not been run from a clean
+checkout.
+
 ## Status
 
 The block is **signed off**: run R13 (`make signoff SIGNOFF_ARGS=--record
