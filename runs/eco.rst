@@ -89,8 +89,13 @@ Trial E10's database is not usable: the copied cone left the clock pins of
 the 32 counter flops unconnected, which the route comparison showed as an
 unrouted clock leaf (``eco_stall_clock_leaf``). The clock step now connects
 every flop that the patched netlist clocks from the new gate and checks
-that there are 32. The rerun with that fix had not finished when this
-record was written, so the final stage (extraction, GDS), ``signoff run
+that there are 32. In the rerun with that fix (trial E11) the edit step
+connected the 32 flops behind ``eco_stall_clock_buffer`` and then added
+135 hold delay cells, mostly in front of the read-data registers, since the
+counter's clock now arrives early against ``ctl_clk``: 408 cells added in
+all, of the goal's 509. That hold margin was taken without parasitics on
+the new nets and is to be judged on the extracted block. Its route had not
+finished when this record was written, so the final stage (extraction, GDS), ``signoff run
 signoff/sge_eco.toml``, the own checks on the ECO database and the hand-off
 views of revision 2 have not run. The ``[frozen]`` exceptions of
 ``signoff/sge_eco.toml`` are still empty for want of that run.

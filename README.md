@@ -41,10 +41,12 @@ lines, 271 of 271 branches) and mutants (27 of 30 and 20 of 20; 28 of 30
 with `--seed 2`), and the RTL clock-gate bench with 27 gates. The ECO's
 trials (runs/eco.rst) routed the changed nets with no marker, 560 nets
 rerouted and 275 cells added, but that database had the counter flops'
-clocks unconnected, and the rerun with the fix, the final stage, the
-sign-off run of `sge_eco`, its own checks and its views have not run.
+clocks unconnected. The rerun with the fix added 408 cells (135 of them
+hold delay cells), and its route, the final stage, the sign-off run of
+`sge_eco`, its own checks and its views have not run.
 `make signoff` now runs both levels and has not been run from a clean
-checkout.
+checkout. The test command `make ci` passed on a clean clone of 1d8ab64
+with an empty HOME in about 13 minutes.
 
 ## Status
 
