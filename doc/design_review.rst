@@ -20,7 +20,7 @@ their fixes changed the architecture as described. Finding 19 was found by
 the sign-off crossing check on the placed netlist. Findings 22 to 26 are
 misses of the full sign-off runs R8 to R11 and of the routed-block repair
 trials, each with the change that answered it. The cover of each finding
-names the run in which it ran, with its result. Findings DR13 to DR20 are
+names the run in which it ran, with its result. Findings DR13 to DR25 are
 those of revision 2 and are given in section 3.
 
 2. Findings
@@ -397,8 +397,10 @@ Revision 2 adds the tag-stall counter as a functional ECO on the routed
 block of release 1.0.1 (block specification, section 10). The findings below
 concern the plan of that ECO and its RTL change, each with a concrete
 failing case as in section 2. They carry the prefix DR to keep them apart
-from the findings of section 2. Each fix is now in the block specification,
-section 10. The covers run on the patched copy of the sources and on the
+from the findings of section 2. Findings DR21 to DR25 are misses of the
+ECO trials E11 and E12 (the ECO record in the run records), each with the
+change to the ECO scripts that answered it. Each fix is now in the block
+specification, section 10. The covers run on the patched copy of the sources and on the
 ECO database, and the record of the ECO run gives their results. The fault
 of DR19 was shown by a simulation of the patched control unit alone,
 outside the recorded runs, on the first draft of the RTL patch.
@@ -508,3 +510,63 @@ The findings are listed in the table below, in the terms of section 2.
        ``ID`` bits and the map entry of 0x028, for reads and for writes.
      - Equivalence with the resynthesized copy. The bench's register map
        case (``ID``, 0x028 and 0x02C) on the gate-level ECO netlist
+   * - DR21
+     - The clock input of ``u_stall_gate`` joins the nearest leaf that feeds
+       other clock gates. Those leaves arrive about 140 ps before the
+       register leaves at SS, and one buffer follows the new gate, so the
+       counter is clocked about 140 ps before the event register. In trial
+       E11 the event's path into the counter missed setup by 896 ps after
+       routing, and the counter's early launch brought 135 hold delay cells
+       onto its read path.
+     - Serious
+     - The gate's clock input joins the nearest register leaf of core_clk,
+       a buffer-only branch (block specification, section 10.6), so that
+       the counter is clocked after the event register, within the tree's
+       skew.
+     - Sign-off ``slack`` and ``clocks`` on the ECO database. The ECO
+       record's trial E12
+   * - DR22
+     - The new cells are seeded at the mean of every pin on their nets. A
+       cell on the core reset or ``scan_en`` is pulled towards the middle of
+       that broadcast net: in trial E11 the new gate landed 50 um from its
+       flops and a carry gate 43 um from the rest of its chain, with 13 to
+       17 fF on nets of four loads.
+     - Serious
+     - A cell is drawn only to the drivers of its inputs and the loads of
+       its output, nets of more than 12 pins do not pull, the seed is
+       refined by six rounds among the new cells, and the gate is placed
+       among the flops that it clocks.
+     - Sign-off ``slack`` on the ECO database. The ECO record gives the
+       setup slack of the new paths
+   * - DR23
+     - The edit times new nets with pin loads only, since they have no
+       parasitics until routed. Trial E11 showed 13 ps of setup slack on the
+       counter before routing and -896 ps after, and its hold repair worked
+       on wrong numbers.
+     - Serious
+     - Each new or changed net, clock nets included, gets a wire load of
+       its half-perimeter times the platform's wire capacitance before
+       repair, and the new cells on paths under 20 ps of setup slack are
+       given larger drives, existing cells never.
+     - Sign-off ``slack`` on the ECO database
+   * - DR24
+     - With the other nets held as special wiring, the router keeps only
+       part of the spacing rules towards them. In trial E12 sign-off's
+       routing check found five markers between changed nets and held ones
+       (corner spacing on M2 and M5, end-of-line keep-out on M2) after a
+       route that the router ended with none.
+     - Serious
+     - After the route, the routing checker runs over the box of the changed
+       nets. Markers with a changed net among their sources are repaired:
+       the changed nets there lose their wires and are routed again with
+       their partners and every changed net free. Markers between unchanged
+       nets, which the checker also shows on the untouched block, are not
+       counted.
+     - Sign-off ``routing`` on the ECO database
+   * - DR25
+     - One NAND2x2 selects 0x028 for 32 read-data gates and the read
+       response. In trial E12 its net had a slew of 338 ps at SS, over the
+       limit of 320 ps, on all 33 pins.
+     - Serious
+     - Four copies of the select gate, each for eight bits.
+     - Sign-off ``electrical`` on the ECO database

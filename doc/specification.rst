@@ -860,15 +860,28 @@ The old next state is zero at 0x028 and holds ``ID`` bits [1:0] at 01 at
 0x000, so these terms give exactly the read multiplexer and map of
 revision 2, which equivalence with the reference netlist proves.
 
+The select of 0x028 is made by four gates, each for eight bits of the read
+data, so that no net of the patch drives more than nine loads (one gate for
+all 33 loads broke the slew limit, design review DR25).
+
 A cone input is taken from its source through a buffer when the source
 has less than 20 ps of setup slack, so that the source's own path sees only
 the buffer's input. Only new nets and nets touched by the edit are repaired.
+Until they are routed, the new and changed nets are timed with a wire load
+of their pins' half-perimeter times the platform's wire capacitance (DR23).
+The repair fixes electrical limits on them, gives new cells on paths with
+under 20 ps of setup slack a larger drive (never an existing cell), and puts
+delay cells in front of new or rewired endpoints with under 15 ps of hold
+slack.
 
 10.5 Placement
 --------------
 
 The new cells are placed in free sites beside the cells they connect to,
-with every existing cell locked. The event register and its cone sit beside
+with every existing cell locked. A new cell is drawn to the drivers of its
+inputs and the loads of its output; nets of more than 12 pins, such as the
+resets and ``scan_en``, do not draw (DR22). The new gate sits among the 32
+flip-flops that it clocks. The event register and its cone sit beside
 the coalescer near the centre of the block. The counter, its gate and the
 added read-data logic sit beside the control unit's read-data registers at
 the south edge.
@@ -876,8 +889,11 @@ the south edge.
 10.6 Clocks
 -----------
 
-The event register and the clock input of ``u_stall_gate`` each join a
-core_clk net that reaches the root through buffers only. A leaf net under
+The event register and the clock input of ``u_stall_gate`` each join the
+nearest core_clk register leaf, a net that reaches the root through buffers
+only. A leaf that feeds other clock gates arrives about 140 ps earlier and
+would clock the counter before the event register (DR21). One buffer after
+the new gate drives the counter's 32 flip-flops. A leaf net under
 another gate is never used, since that gate can be shut while the stall
 goes on. The clock arrival at the new flip-flops is checked against the skew
 of the core_clk registers, 90.7 ps at SS (section 6.5), which release 1.0.1
@@ -903,9 +919,19 @@ block of 36 minutes each, left markers at pins everywhere and stopped on
 DRT-1231. The router also moves neighbouring nets and clock wires. The
 untouched database is therefore routed first in the ECO session and compared
 with the routing stage's result. Where the router still moves other nets,
-the changed nets are routed in a scratch session read from the DEF, with
-every other net held as special wiring, and their wiring is spliced into the
-database.
+the changed nets are routed with every other net held as special wiring.
+
+The untouched block, read back from the database, shows the router about
+1,800 spacing markers that the routing stage did not leave and sign-off does
+not find, so the ECO holds every net that keeps its wire as special wiring
+of the same shapes, and leaves free only the changed nets and the nets whose
+M1 to M3 wiring lies over a new cell. Towards special wiring the router
+keeps only part of the spacing rules (DR24), so after the route the routing
+checker runs, in a session of its own, over the box of the changed nets.
+Markers with a changed net among their sources are repaired in further
+rounds: the changed nets there lose their wires and are routed again with
+their partners free. The ECO stops with an error if markers on changed nets
+remain after four rounds.
 
 10.9 Targets
 ------------

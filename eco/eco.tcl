@@ -94,14 +94,20 @@ eco_step patch {
     # Only QN leaves the flops, so arready and the reset come inverted.
     set ready_run [eco_gate NOR2x1 [list A $arready_n B $ctl_rst] read_ready_run]
     set accept    [eco_gate AND2x2 [list A $arvalid B $ready_run] read_accept]
-    set nsel_028  [eco_gate NAND2x2 [list A $accept B $is_028] read_nsel_028]
+    # The select of 0x028 reaches 32 read-data gates and the response: one
+    # gate for each eight bits keeps its slew under the limit of 320 ps
+    # (a single NAND2x2 gave 338 ps at SS, runs/eco.rst)
+    set nsel_028 {}
+    for {set copy 0} {$copy < 4} {incr copy} {
+        lappend nsel_028 [eco_gate NAND2x2 [list A $accept B $is_028] read_nsel_028_$copy]
+    }
     set sel_000   [eco_gate AND2x2 [list A $accept B $is_000] read_sel_000]
     set nsel_000  [eco_gate NAND2x1 [list A $accept B $is_000] read_nsel_000]
 
     # Read data: the count at 0x028, ID bits [1:0] from 01 to 10 at 0x000
     for {set bit 0} {$bit < 32} {incr bit} {
         set count_n [eco_new_register_net "u_ctrl.tag_stall_count\[$bit\]*"]
-        set word    [eco_gate NOR2x1 [list A $count_n B $nsel_028] read_word_$bit]
+        set word    [eco_gate NOR2x1 [list A $count_n B [lindex $nsel_028 [expr {$bit / 8}]]] read_word_$bit]
         set flop    [eco_find_inst "u_ctrl.s_axi_rdata\[$bit\]*"]
         set old     [eco_cut_input $flop D]
         switch $bit {
@@ -115,7 +121,7 @@ eco_step patch {
     # Read response: 0x028 answers OKAY
     set flop [eco_find_inst "u_ctrl.s_axi_rresp\[1\]*"]
     set old  [eco_cut_input $flop D]
-    eco_connect $flop D [eco_gate AND2x2 [list A $old B $nsel_028] read_resp]
+    eco_connect $flop D [eco_gate AND2x2 [list A $old B [lindex $nsel_028 0]] read_resp]
 
     # Write response: a write to 0x028 answers OKAY. The write address
     # register has only QN, so the decode reads the inverted bits.
@@ -148,15 +154,17 @@ eco_step place {
 # ----------------------------------------------------------------------------
 
 # The event register and the new gate each join the nearest core_clk net
-# whose path to the root passes buffers only: a register leaf for the
-# flip-flop, a gate leaf for the gate. The gated clock gets one buffer,
-# as the counters' own leaves do.
+# whose path to the root passes buffers only and that clocks registers.
+# The gated clock gets one buffer. A gate leaf (the nets that feed the
+# other clock gates) would clock the counter about 140 ps before the event
+# register at SS, which cost that much setup on the event's path into the
+# counter and brought hold delay cells onto its read path (runs/eco.rst).
 eco_step clock {
     set event_flop [eco_find_inst "u_coalesce.tag_stall\$*"]
     eco_connect $event_flop CLK [eco_clock_leaf $event_flop flop]
 
     set gate [eco_find_inst "u_ctrl.u_stall_gate.*"]
-    eco_connect $gate CLK [eco_clock_leaf $gate gate]
+    eco_connect $gate CLK [eco_clock_leaf $gate flop]
 
     # The flops that the patched netlist clocks from the new gate
     set gated [[$gate findITerm GCLK] getNet]

@@ -533,40 +533,105 @@ proc eco_remove_fillers {} {
 }
 
 # Each new cell starts at the centre of the placed cells it connects to
+# A new cell's connections: the driver of each input net and the loads of
+# its output net. Supply, clock and wide nets (more than eco_wide_net pins,
+# such as resets and scan enable) give no pull, so that a cell lands beside
+# the logic it talks to rather than at the centre of a broadcast net.
+set ::eco_wide_net 12
+
+proc eco_pull {inst} {
+    set points {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $::eco_wide_net} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            set peers [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+        } else {
+            set driver [eco_net_driver $net]
+            set peers [expr {$driver eq "" ? {} : [list $driver]}]
+        }
+        foreach other $peers {
+            set peer [$other getInst]
+            if {$peer eq $inst} {
+                continue
+            }
+            # An existing cell counts once placed; a new one once seeded
+            if {[dict exists $::eco_seed_new $peer]} {
+                if {[dict exists $::eco_seeded $peer]} {
+                    lappend points [eco_location $peer]
+                }
+            } elseif {[$peer isPlaced]} {
+                lappend points [eco_location $peer]
+            }
+        }
+    }
+    return $points
+}
+
 proc eco_seed_locations {} {
+    set ::eco_seed_new [dict create]
+    set ::eco_seeded [dict create]
+    foreach inst $::eco_new {
+        dict set ::eco_seed_new $inst 1
+    }
+    # First placement: outward from the existing cells, round by round
     set pending $::eco_new
     for {set round 0} {$round < 8 && [llength $pending]} {incr round} {
         set left {}
+        set done {}
         foreach inst $pending {
-            set count 0
-            set sum_x 0
-            set sum_y 0
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-                    continue
-                }
-                foreach other [$net getITerms] {
-                    set peer [$other getInst]
-                    if {$peer ne $inst && [$peer isPlaced]} {
-                        lassign [eco_location $peer] x y
-                        incr count
-                        incr sum_x $x
-                        incr sum_y $y
-                    }
-                }
-            }
-            if {$count} {
-                eco_set_location $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+            set points [eco_pull $inst]
+            if {[llength $points]} {
+                eco_set_location $inst {*}[eco_mean $points]
+                lappend done $inst
             } else {
                 lappend left $inst
             }
+        }
+        foreach inst $done {
+            dict set ::eco_seeded $inst 1
         }
         set pending $left
     }
     foreach inst $pending {
         eco_set_location $inst {*}$::anchor(counter)
+        dict set ::eco_seeded $inst 1
     }
+    # Then a few rounds in which each new cell moves to the mean of all its
+    # connections, old and new, which draws chains of new cells together
+    for {set round 0} {$round < 6} {incr round} {
+        foreach inst $::eco_new {
+            set points [eco_pull $inst]
+            if {[llength $points]} {
+                eco_set_location $inst {*}[eco_mean $points]
+            }
+        }
+    }
+    # The new clock gate sits among the flops that it clocks
+    set flops {}
+    foreach {inst net} $::eco_clocks {
+        if {$net eq $::eco_gate_clock} {
+            lappend flops [eco_location $inst]
+        }
+    }
+    set gate [eco_find_inst "u_ctrl.u_stall_gate.*"]
+    eco_set_location $gate {*}[eco_mean $flops]
+}
+
+proc eco_mean {points} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    set count [llength $points]
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
 proc eco_set_location {inst x y} {
@@ -811,12 +876,136 @@ proc eco_changed_nets {} {
     return $changed
 }
 
+# Wire capacitance of each new or changed net, clock nets included, until
+# it is routed: the half-perimeter of its pins times the platform's signal
+# wire capacitance (0.173 fF/um) and a detour of 1.3. Without it the new
+# nets time with pin loads only, which showed 13 ps of setup slack on the
+# stall counter before routing and -896 ps after (runs/eco.rst).
+proc eco_wire_loads {} {
+    set count 0
+    foreach name [eco_changed_nets] {
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [eco_location [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [$box xCenter]
+            lappend ys [$box yCenter]
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set um [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / 1000.0}]
+        set sta_net [get_nets -quiet $name]
+        if {$sta_net eq ""} {
+            error "ECO: net $name not found for its wire load"
+        }
+        set_load [expr {$um * 0.173 * 1.3}] $sta_net
+        incr count
+    }
+    eco_note "loads: wire capacitance estimated on $count new or changed nets"
+}
+
+# Drive strength of an ASAP7 master name, for ordering sizes
+proc eco_drive {name} {
+    if {![regexp {x(\d+)(?:p(\d+))?_ASAP7} $name -> whole part]} {
+        return 0
+    }
+    return [expr {$whole + ($part eq "" ? 0 : "0.$part")}]
+}
+
+# Larger masters of the same function, smallest first, in the SLVT flavour
+proc eco_larger_masters {master} {
+    set name [$master getName]
+    if {![regexp {^(.+)x[\dp]+_ASAP7_75t_\w+$} $name -> function]} {
+        return {}
+    }
+    set drive [eco_drive $name]
+    set found {}
+    foreach lib [$::db getLibs] {
+        foreach other [$lib getMasters] {
+            set other_name [$other getName]
+            if {![regexp "^${function}x\[\\dp\]+_ASAP7_75t_SL\$" $other_name]} {
+                continue
+            }
+            if {[eco_drive $other_name] <= $drive} {
+                continue
+            }
+            set barred 0
+            foreach pattern $::env(DONT_USE_CELLS) {
+                if {[string match $pattern $other_name]} {
+                    set barred 1
+                }
+            }
+            if {!$barred} {
+                lappend found [list [eco_drive $other_name] $other]
+            }
+        }
+    }
+    return [lmap pair [lsort -real -index 0 $found] {lindex $pair 1}]
+}
+
+# Setup repair of the new logic only: each round takes the endpoints with
+# less than margin ps of setup slack and gives every new combinational cell
+# on their worst paths the next larger drive. Existing cells are never
+# changed, and no buffer is added.
+proc eco_size_setup {margin} {
+    set sized 0
+    for {set round 0} {$round < 8} {incr round} {
+        set chosen [dict create]
+        foreach path [find_timing_paths -path_delay max -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max $margin] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set inst [eco_inst_by_plain [file dirname [eco_plain [get_full_name $pin]]]]
+                if {$inst eq "NULL" || [lsearch -exact $::eco_new $inst] < 0} {
+                    continue
+                }
+                if {[string match ICG* [[$inst getMaster] getName]]
+                    || [string match HB* [[$inst getMaster] getName]]} {
+                    continue
+                }
+                dict set chosen $inst 1
+            }
+        }
+        set changed 0
+        foreach inst [dict keys $chosen] {
+            set larger [eco_larger_masters [$inst getMaster]]
+            if {[llength $larger]} {
+                set from [[$inst getMaster] getName]
+                $inst swapMaster [lindex $larger 0]
+                eco_note "size: [$inst getName] $from to [[lindex $larger 0] getName]"
+                incr changed
+            }
+        }
+        if {!$changed} {
+            break
+        }
+        incr sized $changed
+        eco_legalize
+        eco_wire_loads
+    }
+    set worst [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
+    eco_note "size: $sized size steps on new cells; worst setup slack [format %.2f [get_property $worst slack]] ps at [get_full_name [get_property $worst endpoint]]"
+}
+
 proc eco_repair {} {
     set changed [eco_changed_nets]
     eco_note "repair: [llength $changed] nets with new or changed pins"
 
     # Electrical limits: only new or touched nets can break them, since the
     # base meets them with its parasitics
+    eco_wire_loads
     set before [llength $::eco_new]
     repair_design -verbose
     foreach inst [$::block getInsts] {
@@ -828,8 +1017,13 @@ proc eco_repair {} {
     }
     eco_note "repair: electrical repair added [expr {[llength $::eco_new] - $before}] cells"
 
+    # Setup on the new logic, by larger drives
+    eco_legalize
+    eco_wire_loads
+    eco_size_setup 20.0
+
     # Hold on the new and rewired endpoints, by delay cells in front of them
-    eco_hold_cells 10.0
+    eco_hold_cells 15.0
 }
 
 proc eco_is_touched_pin {pin} {

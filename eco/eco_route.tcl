@@ -40,10 +40,35 @@ proc eco_overlaps {box} {
 # Nets whose pins changed lose their wires
 # ----------------------------------------------------------------------------
 
+set handle [open $::env(RESULTS_DIR)/eco_changed_nets.txt]
+set ::changed [split [string trim [read $handle]] "\n"]
+close $handle
+
+# A run may resume at the check from the saved route (ECO_ROUTE_FROM=check,
+# ECO_EDITED=eco_3_route.odb)
+set ::resume [expr {[info exists ::env(ECO_ROUTE_FROM)] ? $::env(ECO_ROUTE_FROM) : ""}]
+if {$::resume ni {"" check}} {
+    error "ECO: ECO_ROUTE_FROM is $::resume, not check"
+}
+if {$::resume eq "check"} {
+    set ::eco_index 3
+}
+
+proc eco_route_arguments {} {
+    set arguments {}
+    append_env_var arguments dbProcessNode -db_process_node 1
+    append_env_var arguments OR_SEED -or_seed 1
+    append_env_var arguments OR_K -or_k 1
+    append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    lappend arguments -droute_end_iter $::env(ECO_ROUTE_PASSES)
+    return $arguments
+}
+
+if {$::resume eq ""} {
 eco_step unwire {
-    set handle [open $::env(RESULTS_DIR)/eco_changed_nets.txt]
-    set ::changed [split [string trim [read $handle]] "\n"]
-    close $handle
     set destroyed 0
     foreach name $::changed {
         set net [$::block findNet $name]
@@ -57,6 +82,7 @@ eco_step unwire {
     }
     write_def $::env(RESULTS_DIR)/eco_before_route.def
     eco_note "unwire: [llength $::changed] changed nets, $destroyed of them had wires"
+}
 }
 
 # ----------------------------------------------------------------------------
@@ -198,22 +224,38 @@ proc eco_over_new_cell {net bin} {
     return 0
 }
 
-eco_step hold {
+set ::new_cell_count [eco_new_cell_bins 500 5000]
+
+# Every net with a wire is held but those over new cells and those named
+# in free (a dict of net names)
+proc eco_hold_all {free} {
     set bin 5000
-    set cells [eco_new_cell_bins 500 $bin]
     set ::held {}
-    set free 0
+    set left 0
     foreach net [$::block getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
             continue
         }
-        if {[eco_over_new_cell $net $bin]} {
-            incr free
+        if {[dict exists $free [eco_plain [$net getName]]] || [eco_over_new_cell $net $bin]} {
+            incr left
             continue
         }
         lappend ::held $net [eco_hold_net $net]
     }
-    eco_note "hold: [expr {[llength $::held] / 2}] nets held as special wiring, $free nets over the $cells new cells left free"
+    return $left
+}
+
+proc eco_release_all {} {
+    foreach {net saved} $::held {
+        eco_release_net $net $saved
+    }
+    set ::held {}
+}
+
+if {$::resume eq ""} {
+eco_step hold {
+    set free [eco_hold_all [dict create]]
+    eco_note "hold: [expr {[llength $::held] / 2}] nets held as special wiring, $free nets over the $::new_cell_count new cells left free"
 }
 
 # ----------------------------------------------------------------------------
@@ -224,25 +266,14 @@ eco_step hold {
 # and the detailed router runs with the stage's arguments.
 eco_step route {
     source $::env(PRE_GLOBAL_ROUTE_TCL)
-    set arguments {}
-    append_env_var arguments dbProcessNode -db_process_node 1
-    append_env_var arguments OR_SEED -or_seed 1
-    append_env_var arguments OR_K -or_k 1
-    append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-    append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-    append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-    append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-    lappend arguments -droute_end_iter $::env(ECO_ROUTE_PASSES)
+    set arguments [eco_route_arguments]
     global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
 
     set report $::env(REPORTS_DIR)/eco_route_drc.rpt
     file delete $report
     detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log \
         -verbose 1 {*}$arguments
-
-    foreach {net saved} $::held {
-        eco_release_net $net $saved
-    }
+    eco_release_all
     write_def $::env(RESULTS_DIR)/eco_after_route.def
     exec python3 $::env(ECO_SCRIPTS)/net_diff.py $::env(RESULTS_DIR)/eco_before_route.def \
         $::env(RESULTS_DIR)/eco_after_route.def $::env(RESULTS_DIR)/eco_changed_nets.txt \
@@ -257,6 +288,151 @@ eco_step route {
     if {![design_is_routed -verbose]} {
         error "ECO: unrouted nets after the detailed route"
     }
+}
+}
+
+# ----------------------------------------------------------------------------
+# Check of the changed nets against their neighbours, and repair
+# ----------------------------------------------------------------------------
+
+# The router keeps spacing to special wiring only in part: in trial E12,
+# sign-off's routing check found five markers (corner spacing on M2 and M5,
+# end-of-line keep-out on M2) between changed nets and held ones, which the
+# router had not reported. The whole block, read back from the database,
+# shows the checker markers between unchanged nets that the routing stage did
+# not leave and sign-off does not find (section 2 of the ECO record), so
+# only markers with a changed net among their sources count. Each round
+# unwires the changed nets at such markers and routes them again with
+# their partners free, so that the router sees those neighbours as ordinary
+# wiring and can move them.
+proc eco_changed_box {names margin} {
+    set box ""
+    foreach name $names {
+        set net [$::block findNet $name]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        # The box of the net's pins; the margin covers wiring outside it
+        set bbox [$net getTermBBox]
+        lassign [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] x0 y0 x1 y1
+        if {$box eq ""} {
+            set box [list $x0 $y0 $x1 $y1]
+        } else {
+            lassign $box a0 b0 a1 b1
+            set box [list [expr {min($a0, $x0)}] [expr {min($b0, $y0)}] [expr {max($a1, $x1)}] [expr {max($b1, $y1)}]]
+        }
+    }
+    set die [$::block getDieArea]
+    lassign $box x0 y0 x1 y1
+    return [list [expr {max([$die xMin], $x0 - $margin)}] [expr {max([$die yMin], $y0 - $margin)}] \
+                 [expr {min([$die xMax], $x1 + $margin)}] [expr {min([$die yMax], $y1 + $margin)}]]
+}
+
+proc eco_net_by_plain {plain} {
+    if {![info exists ::eco_net_plain]} {
+        foreach net [$::block getNets] {
+            set ::eco_net_plain([eco_plain [$net getName]]) $net
+        }
+    }
+    if {![info exists ::eco_net_plain($plain)]} {
+        error "ECO: no net $plain"
+    }
+    return $::eco_net_plain($plain)
+}
+
+# Markers with a changed net among their sources: a list of source lists
+proc eco_changed_markers {report} {
+    set changed [dict create]
+    foreach name $::changed {
+        dict set changed [eco_plain $name] 1
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set found {}
+    set total 0
+    foreach block [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+        incr total
+        set sources [lmap {all name} [regexp -all -inline {net:(\S+)} $block] {eco_plain $name}]
+        foreach name $sources {
+            if {[dict exists $changed $name]} {
+                lappend found $sources
+                break
+            }
+        }
+    }
+    return [list $total $found]
+}
+
+eco_step check {
+    set ::eco_check_rounds 4
+    for {set round 1} {$round <= $::eco_check_rounds} {incr round} {
+        set report $::env(REPORTS_DIR)/eco_check_$round.rpt
+        file delete $report
+        set box [eco_changed_box $::changed 2000]
+        set checked $::env(RESULTS_DIR)/eco_check_$round.odb
+        write_db $checked
+        set ::env(ECO_CHECK_DB) $checked
+        set ::env(ECO_CHECK_BOX) $box
+        set ::env(ECO_CHECK_REPORT) $report
+        set ::env(ECO_CHECK_THREADS) $::env(NUM_CORES)
+        set output [exec $::env(OPENROAD_EXE) -no_init -no_splash -exit \
+                        $::env(ECO_SCRIPTS)/eco_check.tcl 2>@ stderr]
+        file delete $checked
+        if {![regexp {ECO_CHECK markers (\d+)} $output -> count]} {
+            error "ECO: the routing checker gave no count:\n$output"
+        }
+        if {![file exists $report]} {
+            if {$count != 0} {
+                error "ECO: the routing checker counted $count markers and wrote no report"
+            }
+            close [open $report w]
+        }
+        lassign [eco_changed_markers $report] total found
+        eco_note "check: round $round, [llength $found] markers on changed nets ($total in the box of the changed nets)"
+        if {![llength $found]} {
+            break
+        }
+        if {$round == $::eco_check_rounds} {
+            error "ECO: [llength $found] markers on changed nets after $round rounds"
+        }
+        set free [dict create]
+        set unwired {}
+        foreach sources $found {
+            foreach name $sources {
+                set net [eco_net_by_plain $name]
+                dict set free $name 1
+                if {[lsearch -exact $::changed [$net getName]] >= 0 && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    lappend unwired [$net getName]
+                }
+            }
+        }
+        # As in the route step: the rest held, then global and detailed
+        # routing. Without the global route the router's first pass reported
+        # 162,627 markers (trial E13).
+        set left [eco_hold_all $free]
+        eco_note "check: [llength [lsort -unique $unwired]] changed nets unwired and routed again, $left nets free"
+        source $::env(PRE_GLOBAL_ROUTE_TCL)
+        global_route -congestion_report_file $::env(REPORTS_DIR)/eco_check_congestion_$round.rpt
+        detailed_route -output_drc $::env(REPORTS_DIR)/eco_check_route_$round.rpt \
+            -verbose 1 {*}[eco_route_arguments]
+        eco_release_all
+    }
+    if {![design_is_routed -verbose]} {
+        error "ECO: unrouted nets after the check"
+    }
+    write_def $::env(RESULTS_DIR)/eco_after_check.def
+    exec python3 $::env(ECO_SCRIPTS)/net_diff.py $::env(RESULTS_DIR)/eco_before_route.def \
+        $::env(RESULTS_DIR)/eco_after_check.def $::env(RESULTS_DIR)/eco_changed_nets.txt \
+        $::env(REPORTS_DIR)/eco_check_$round.rpt > $::env(REPORTS_DIR)/eco_rerouted_checked.txt
+    set handle [open $::env(REPORTS_DIR)/eco_rerouted_checked.txt]
+    foreach line [split [string trim [read $handle]] "\n"] {
+        if {[string match "ROUTE nets*" $line]} {
+            eco_note "check: after the check, $line"
+        }
+    }
+    close $handle
 }
 
 # ----------------------------------------------------------------------------
@@ -296,4 +472,6 @@ eco_step fill {
     eco_note "fill: $restored fillers of the base kept, $dropped under new cells, gaps filled anew"
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
     file copy -force $::env(ECO_BASE)/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    # The final stage copies the routing stage's constraints to 6_final.sdc
+    file copy -force $::env(ECO_BASE)/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
 }

@@ -48,7 +48,7 @@ def main():
                 on_changed += 1
 
     print(f"ROUTE nets {len(after)} rerouted {len(rerouted)} "
-          f"({100.0 * len(rerouted) / max(len(before), 1):.2f}% of the base's {len(before)}), "
+          f"({100.0 * len(rerouted) / max(len(before), 1):.2f}% of the edited block's {len(before)} nets), "
           f"changed {len(changed)}, unchanged among them {len(others)}, changed left unrouted {len(unrouted)}")
     if report is None:
         print("ROUTE markers: no report")

@@ -17,7 +17,8 @@ gds   = "build/eco/flow/results/asap7/sge/eco/6_final.gds"
 [frozen]
 start  = "build/flow/results/asap7/sge/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = []
+except = ["u_coalesce.tag_stall*", "u_ctrl.tag_stall_count*", "u_ctrl.u_stall_gate*", "eco_stall_clock_buffer",
+          "u_ctrl.s_axi_rdata*", "u_ctrl.s_axi_rresp[1]", "u_ctrl.s_axi_bresp[1]", "u_ctrl.product_count[17]"]
 reason = "revision 2 adds the tag-stall event register, the counter with its own clock gate and clock buffer, and their cones; the read-data and response registers gain a patch gate in front of their data input; and the scan input of the register after the new group in the control counters' chain is rewired to the group's last flop"
 
 # At most 1% of the base's 50,931 cells added
