@@ -528,7 +528,7 @@ The findings are listed in the table below, in the terms of section 2.
    * - DR22
      - The new cells are seeded at the mean of every pin on their nets. A
        cell on the core reset or ``scan_en`` is pulled towards the middle of
-       that broadcast net: in trial E11 the new gate landed 50 um from its
+       that broadcast net: in trial E11 the new gate landed over 50 um from its
        flops and a carry gate 43 um from the rest of its chain, with 13 to
        17 fF on nets of four loads.
      - Serious

@@ -302,9 +302,10 @@ eco_step route {
 # shows the checker markers between unchanged nets that the routing stage did
 # not leave and sign-off does not find (section 2 of the ECO record), so
 # only markers with a changed net among their sources count. Each round
-# unwires the changed nets at such markers and routes them again with
-# their partners free, so that the router sees those neighbours as ordinary
-# wiring and can move them.
+# unwires both nets of each such marker, the changed net and its partner,
+# and routes them again, global route first, with every other net held as
+# in the route step. A partner that kept its wire was given the guides it
+# had in the base, which no longer covered its pins (DRT-0218, trial E14).
 proc eco_changed_box {names margin} {
     set box ""
     foreach name $names {
@@ -401,18 +402,21 @@ eco_step check {
         foreach sources $found {
             foreach name $sources {
                 set net [eco_net_by_plain $name]
+                if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+                    continue
+                }
                 dict set free $name 1
-                if {[lsearch -exact $::changed [$net getName]] >= 0 && [$net getWire] ne "NULL"} {
+                if {[$net getWire] ne "NULL"} {
                     odb::dbWire_destroy [$net getWire]
+                    $net clearGuides
                     lappend unwired [$net getName]
                 }
             }
         }
         # As in the route step: the rest held, then global and detailed
-        # routing. Without the global route the router's first pass reported
-        # 162,627 markers (trial E13).
+        # routing
         set left [eco_hold_all $free]
-        eco_note "check: [llength [lsort -unique $unwired]] changed nets unwired and routed again, $left nets free"
+        eco_note "check: [llength [lsort -unique $unwired]] nets at those markers unwired and routed again, $left nets free"
         source $::env(PRE_GLOBAL_ROUTE_TCL)
         global_route -congestion_report_file $::env(REPORTS_DIR)/eco_check_congestion_$round.rpt
         detailed_route -output_drc $::env(REPORTS_DIR)/eco_check_route_$round.rpt \

@@ -1,5 +1,5 @@
 ==================================
-Revision 2 ECO: trials E7 to E10
+Revision 2 ECO: trials E7 to E14
 ==================================
 
 1. Summary
@@ -82,20 +82,49 @@ Nets rerouted          560 (423 changed, 138 unchanged)
 Markers left           0
 =====================  ==========================================
 
-5. What failed and what was not run
-===================================
+5. Trials E11 to E13: misses and changes
+=======================================
 
-Trial E10's database is not usable: the copied cone left the clock pins of
-the 32 counter flops unconnected, which the route comparison showed as an
-unrouted clock leaf (``eco_stall_clock_leaf``). The clock step now connects
-every flop that the patched netlist clocks from the new gate and checks
-that there are 32. In the rerun with that fix (trial E11) the edit step
-connected the 32 flops behind ``eco_stall_clock_buffer`` and then added
-135 hold delay cells, mostly in front of the read-data registers, since the
-counter's clock now arrives early against ``ctl_clk``: 408 cells added in
-all, of the goal's 509. That hold margin was taken without parasitics on
-the new nets and is to be judged on the extracted block. Its route had not
-finished when this record was written, so the final stage (extraction, GDS), ``signoff run
-signoff/sge_eco.toml``, the own checks on the ECO database and the hand-off
-views of revision 2 have not run. The ``[frozen]`` exceptions of
-``signoff/sge_eco.toml`` are still empty for want of that run.
+Trials E11 to E13 ran ``make eco`` on 8 or 12 threads on the routed database
+of release 1.0.1 in ``build/`` (a copy of run R13's build folder). E11 was
+the rerun with the counter's clocks connected; E12 and E13 carried the
+changes of the row before them. E12 was signed off with ``signoff run
+signoff/sge_eco.toml`` on a copy of its database, outside the recorded runs.
+
+=====  =============================================  ==============================================
+Trial  Result                                         Change for the next trial
+=====  =============================================  ==============================================
+E11    408 cells added (135 hold delay cells); route   The gate's clock input joins a register leaf,
+       converged (7 passes, 540 s); final report:      not a gate leaf (DR21). Cells are drawn by the
+       setup -896.4 ps at ``tag_stall_count[29]``,     drivers of their inputs and the loads of their
+       the event's path into the counter, whose        output, without nets of over 12 pins, and the
+       clock arrived 138 ps before the event           gate sits among its flops (DR22). New nets get
+       register's at SS; one carry gate placed         a wire load before repair, and new cells on
+       43 um from its chain                            paths under 20 ps of setup slack a larger
+                                                       drive (DR23)
+E12    274 cells added (3 hold delay cells); route     The select of 0x028 in four gates (DR25); the
+       converged (6 passes, 422 s); sign-off:          routing check of the changed nets after the
+       SIGNOFF FAIL, 24 passed; failed ``frozen``      route, with repair rounds (DR24); the wire load
+       (exceptions still empty), ``routing`` (5        on clock nets too and a hold margin of 15 ps;
+       markers between changed and held nets),         ``[frozen]`` exceptions filled from its report
+       ``slack`` (hold -3.3 ps at FF, event register
+       to the counter's scan input), ``electrical``
+       (33 pins at 338 ps on the 0x028 select), and
+       ``record`` (no row yet)
+E13    277 cells added (6 hold delay cells); the       The checker runs in a session of its own: run in
+       check's first round found 6 markers on          the routing session, it left the router with the
+       changed nets among 383 in their box; the        wiring it had read, and the held nets were seen
+       repair route reported 162,626 markers in its    twice. With that, round 2 found no marker on a
+       first pass and was stopped                      changed net (check 486 s, 501 nets rerouted);
+                                                       the database was lost to a copying slip before
+                                                       its sign-off
+=====  =============================================  ==============================================
+
+The routing checker, run over the box of the changed nets, reports a few
+hundred markers between unchanged nets (383 in E13, and 135 in a box of
+40 x 80 um of E12's database), which sign-off's routing check, run on the
+same layout, does not report. Among E12's markers with a changed net as a
+source were exactly sign-off's five, and one more next to them. The check
+therefore counts only markers with a changed net among their sources; why
+the checker sees the others when it reads wiring from the database was not
+found (section 2).
