@@ -407,3 +407,35 @@ route for it. The 3-slice rate is held in the sign-off pending list. The
 models' clock-to-output, late in releases up to 1.0, agrees with the block
 from 1.0.1 on, and the early clock-to-output of section 9.2 must be
 allowed for at the receiving side.
+
+11. Revision 2 (release 1.1)
+============================
+
+Revision 2 is a functional change made on the routed block of release 1.0.1
+(block specification, section 10). For the integrator it changes the
+following; everything else, the ports, pins, outline, supply grid, clocks,
+resets and port budgets included, is that of release 1.0.1.
+
+=======================  ======================================================
+Item                     Revision 2
+=======================  ======================================================
+Register map             ``TAG_STALL_COUNT`` at 0x028: read-only, reset 0 by
+                         the core reset alone, counts the core cycles in which
+                         the merged stream waits for a tag (interface
+                         specification, section 4.1). Reads and writes of
+                         0x028 answer ``OKAY``, a write is ignored; 0x02C and
+                         other unmapped addresses still answer ``SLVERR``
+``ID``                   0x53474502; bits [7:0] give the revision (1 for
+                         releases 1.0 and 1.0.1, 2 now)
+Software                 Read ``ID`` first: a driver that reads
+                         ``TAG_STALL_COUNT`` on revision 1 gets ``SLVERR``
+Scan                     33 more scan flip-flops (the event register and the
+                         counter), one group in chain 7, which grows from 639
+                         to 672 flip-flops; one more clock-gate test enable on
+                         ``scan_en``. Chains 0 to 6 and 8 to 15 are unchanged
+Layout                   Release 1.0.1's cells keep their places; the new cells
+                         sit in free sites, and only nets whose pins changed,
+                         with a few neighbours, are routed again
+Hand-off views           All re-issued from the revision 2 database (``make
+                         eco-views``), checked as in section 9
+=======================  ======================================================

@@ -118,7 +118,19 @@ E13    277 cells added (6 hold delay cells); the       The checker runs in a ses
        first pass and was stopped                      changed net (check 486 s, 501 nets rerouted);
                                                        the database was lost to a copying slip before
                                                        its sign-off
+E14    280 cells added (6 hold delay cells), 12       Both nets of each marker lose their wires and
+       threads; route converged (5 passes, 720, 148,   guides and are routed again after a global
+       107, 6, 0; 358 s); the check's round 1 found    route. Resumed at the check from the saved
+       7 markers on changed nets, and its repair       route (``ECO_ROUTE_FROM=check``): round 1
+       route stopped on DRT-0218, a partner net        repaired 8 nets, round 2 found no marker on a
+       whose restored guides no longer covered its     changed net (480 s), 501 nets rerouted. Sign-off
+       pins                                            of that database, outside the recorded runs:
+                                                       29 passed, failed only ``record`` (no row yet)
 =====  =============================================  ==============================================
+
+A release run started from 5e60f28, before the last change, was stopped in
+its placement when E14's check failed, and started again from 0bd12b7
+(run R14, section 6).
 
 The routing checker, run over the box of the changed nets, reports a few
 hundred markers between unchanged nets (383 in E13, and 135 in a box of

@@ -134,8 +134,10 @@ if args.spread:
         for name, others in neighbours.items():
             if unit[name] != OTHER:
                 continue
+            # Only the cells that the ECO added are drawn as revision 2:
+            # their neighbours take a unit of the base
             count = collections.Counter(unit[other] for other in others
-                                        if unit.get(other, OTHER) != OTHER)
+                                        if unit.get(other, OTHER) not in (OTHER, REVISION))
             if count:
                 votes[name] = count.most_common(1)[0][0]
         if not votes:
