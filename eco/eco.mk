@@ -83,14 +83,17 @@ eco-edit:
 # converges in under ten when it converges
 ECO_ROUTE_PASSES ?= 20
 
-# ECO_ROUTE_FROM=check with ECO_EDITED=eco_3_route.odb resumes at the
-# check of the changed nets from the saved route
-ECO_EDITED     ?= eco_7_repair.odb
-ECO_ROUTE_FROM ?=
-
+# Two sessions: the route, saved as eco_3_route.odb, then the check of the
+# changed nets and the fill from it. eco-route-check alone resumes there.
 eco-route:
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_route.tcl) RUN_LOG_NAME_STEM=eco_2_route \
-	    ECO_EDITED=$(ECO_EDITED) ECO_ROUTE_FROM=$(ECO_ROUTE_FROM) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES)
+	    ECO_EDITED=eco_7_repair.odb ECO_ROUTE_FROM= ECO_ROUTE_STOP=route ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES)
+	$(MAKE) --no-print-directory eco-route-check
+
+.PHONY: eco-route-check
+eco-route-check:
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_route.tcl) RUN_LOG_NAME_STEM=eco_3_check \
+	    ECO_EDITED=eco_3_route.odb ECO_ROUTE_FROM=check ECO_ROUTE_STOP= ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES)
 
 # Extraction, final reports and GDS as the flow's final stage makes them
 eco-final:

@@ -47,6 +47,7 @@ close $handle
 # A run may resume at the check from the saved route (ECO_ROUTE_FROM=check,
 # ECO_EDITED=eco_3_route.odb)
 set ::resume [expr {[info exists ::env(ECO_ROUTE_FROM)] ? $::env(ECO_ROUTE_FROM) : ""}]
+set ::eco_check_strips 4
 if {$::resume ni {"" check}} {
     error "ECO: ECO_ROUTE_FROM is $::resume, not check"
 }
@@ -291,6 +292,13 @@ eco_step route {
 }
 }
 
+# The route session ends here: the check runs in a fresh session from the
+# saved route (ECO_ROUTE_FROM=check), since the router's memory and the
+# checker's together ran the machine out of memory (run R14)
+if {[info exists ::env(ECO_ROUTE_STOP)] && $::env(ECO_ROUTE_STOP) eq "route"} {
+    exit 0
+}
+
 # ----------------------------------------------------------------------------
 # Check of the changed nets against their neighbours, and repair
 # ----------------------------------------------------------------------------
@@ -373,22 +381,39 @@ eco_step check {
         set box [eco_changed_box $::changed 2000]
         set checked $::env(RESULTS_DIR)/eco_check_$round.odb
         write_db $checked
-        set ::env(ECO_CHECK_DB) $checked
-        set ::env(ECO_CHECK_BOX) $box
-        set ::env(ECO_CHECK_REPORT) $report
-        set ::env(ECO_CHECK_THREADS) $::env(NUM_CORES)
-        set output [exec $::env(OPENROAD_EXE) -no_init -no_splash -exit \
-                        $::env(ECO_SCRIPTS)/eco_check.tcl 2>@ stderr]
-        file delete $checked
-        if {![regexp {ECO_CHECK markers (\d+)} $output -> count]} {
-            error "ECO: the routing checker gave no count:\n$output"
-        }
-        if {![file exists $report]} {
-            if {$count != 0} {
+        # The checker takes about 29 GB over the whole block with 12
+        # threads, which beside the routing session ran the machine out of
+        # memory (run R14), so it checks the box in strips, each in a
+        # session of its own, the strips overlapping by 2 um
+        lassign $box x0 y0 x1 y1
+        set strips $::eco_check_strips
+        set step [expr {($y1 - $y0 + $strips - 1) / $strips}]
+        set handle [open $report w]
+        for {set strip 0} {$strip < $strips} {incr strip} {
+            set low  [expr {max($y0, $y0 + $strip * $step - 2000)}]
+            set high [expr {min($y1, $y0 + ($strip + 1) * $step + 2000)}]
+            set part $::env(REPORTS_DIR)/eco_check_${round}_$strip.rpt
+            file delete $part
+            set ::env(ECO_CHECK_DB) $checked
+            set ::env(ECO_CHECK_BOX) [list $x0 $low $x1 $high]
+            set ::env(ECO_CHECK_REPORT) $part
+            set ::env(ECO_CHECK_THREADS) $::env(NUM_CORES)
+            set output [exec $::env(OPENROAD_EXE) -no_init -no_splash -exit \
+                            $::env(ECO_SCRIPTS)/eco_check.tcl 2>@ stderr]
+            if {![regexp {ECO_CHECK markers (\d+)} $output -> count]} {
+                error "ECO: the routing checker gave no count:\n$output"
+            }
+            if {[file exists $part]} {
+                set in [open $part]
+                puts -nonewline $handle [read $in]
+                close $in
+                file delete $part
+            } elseif {$count != 0} {
                 error "ECO: the routing checker counted $count markers and wrote no report"
             }
-            close [open $report w]
         }
+        close $handle
+        file delete $checked
         lassign [eco_changed_markers $report] total found
         eco_note "check: round $round, [llength $found] markers on changed nets ($total in the box of the changed nets)"
         if {![llength $found]} {
