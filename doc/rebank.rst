@@ -105,5 +105,8 @@ Slice  Bank 0 (ps)     Bank 1 (ps)     Worst (ps)      Arrival (ps)
 =====  ==============  ==============  ==============  ==============
 
 The worst slack, 396.3 ps at bank 0 of slice 3, leaves 44% of the period.
+On the revision 2 database of run R14E, which left every waiter-path cell
+and wire of release 1.0.1 in place, the same check gives 396.0 ps worst
+(0.3 ps less; where the difference comes from was not traced).
 Earlier routed runs gave 429.9 ps (R9), 394.3 ps (R10) and 396.5 ps (R11)
 at the same corner, and the check passed in every slice of every run on record.

@@ -140,3 +140,67 @@ source were exactly sign-off's five, and one more next to them. The check
 therefore counts only markers with a changed net among their sources; why
 the checker sees the others when it reads wiring from the database was not
 found (section 2).
+
+6. Runs R14 and R14E
+====================
+
+Run R14 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=12`` from a clean
+clone of 0bd12b7 (runs/runs.rst section 13). Its base part signed off
+``sge``. Its ECO part edited and routed the block as trial E14 did, to the
+digit, and then stopped in the routing check: the checker's session (29 GB
+over the whole box with 12 threads) beside the routing session and the
+base's sign-off ran the machine out of memory, and the kernel ended the
+checker. ``make signoff`` exited with status 2 after 6,595 s. Commit
+084dc3c ends the routing session after the route and runs the check and
+the fill in a session of their own, the checker in four strips.
+
+Run R14E is ``make signoff-eco SIGNOFF_ARGS=--record NUM_CORES=12`` on R14's
+checkout pulled to 084dc3c, with R14's base database in place: ``make eco``
+from the patched sources, ``signoff run signoff/sge_eco.toml --record``, the
+own checks on the ECO database and the views. Its sign-off gave ``SIGNOFF
+PASS sge_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults,
+record``. The steps of its ECO:
+
+=======================  ============================================================
+Step                     Result
+=======================  ============================================================
+Cone                     34 new registers and gates, 152 gates copied, sources:
+                         69 registers and 1 port
+Read-path patch          87 gates, the 0x028 select in four
+Clock                    ``tag_stall`` on ``clknet_4_1__leaf_core_clk_regs``, the
+                         gate on ``clknet_4_4__leaf_core_clk_regs``, 32 flops behind
+                         ``eco_stall_clock_buffer``
+Scan                     33 flops into chain 7 after ``u_ctrl.phase_count[19]``, the
+                         scan input of ``u_ctrl.product_count[17]`` rewired; 672 flops
+Repair                   418 nets with wire loads; no electrical repair, no sizing
+                         needed; 6 hold delay cells
+Route                    424 changed nets (144 had wires); 47,409 nets held, 1,362
+                         left free; 5 passes (720, 148, 107, 6, 0), 375 s
+Check                    round 1: 7 markers on changed nets, 8 nets routed again
+                         (6 passes, 36 to 0); round 2: none; 510 s
+Fill                     48,075 of the base's fillers kept, 340 under new cells
+=======================  ============================================================
+
+Before and after, from sign-off (``sge`` of R14, ``sge_eco`` of R14E):
+
+==============================  ===================  ===================
+Figure                          Release 1.0.1 (R14)  Revision 2 (R14E)
+==============================  ===================  ===================
+Cells added, removed, resized   \-                   280, 0, 0 (none moved)
+Nets rerouted                   \-                   501 of 49,083 (1.02%)
+Setup, SS                       +1.92 ps             +1.87 ps
+Hold, worst corner              +4.07 ps             +4.21 ps
+Data slew, worst at SS          282.2 ps             282.2 ps
+IR drop, VDD and VSS            1.70%, 1.33%         1.70%, 1.33%
+Power at TT, workload           64.09 mW             64.11 mW
+Cell area                       7,860.5 um2          7,898.1 um2
+Idle power against full load    13.28%               13.30%
+Waiter path, worst slice        396.3 ps             396.0 ps
+SLVT share                      7.03%                7.07%
+Route time and passes           56 min 41 s, 5       375 s, 5; check 510 s,
+                                                     2 rounds
+==============================  ===================  ===================
+
+The worst setup path of both is the base's fine clock gate in the response
+unit; the new logic has more slack. The base's worst data slew is the same
+pin in both, since the ECO changed no existing cell.
