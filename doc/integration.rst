@@ -439,3 +439,13 @@ Layout                   Release 1.0.1's cells keep their places; the new cells
 Hand-off views           All re-issued from the revision 2 database (``make
                          eco-views``), checked as in section 9
 =======================  ======================================================
+
+Run R14E built the views of revision 2 and read them back with no failure:
+the LEF's 1,672 signal pins equal the database's, the GDS holds 99,646
+instances with the 9 memories in place, the netlist links at SS and FF
+with 9,674 scan flip-flops in 16 chains, every loaded driver is annotated
+by the SPEF, and all 128 port timing values of section 9.1 agree within
+3 ps or 1%. The ports and their budgets are those of release 1.0.1. The
+read-back also printed the early clock-to-output of the outputs, which
+were not compared here with the table of section 9.2; the rule of that
+section stands for revision 2.
