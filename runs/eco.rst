@@ -9,9 +9,12 @@ The trials ran ``make eco`` step by step (``eco-edit``, ``eco-route``) on the
 routed database of release 1.0.1, copied from the build folder of run R13
 (commit 2a4d44e, whose layout ``make`` rebuilds byte for byte, runs R12 and
 R13). The frozen design's RTL, constraints and flow are unchanged since
-2a4d44e. No trial reached the final stage, so revision 2 has no sign-off run
-and release 1.1 has not been made. The figures below are those of the
-trials' logs and reports.
+2a4d44e. Trials E7 to E10 did not reach the final stage; trials E11 to E14
+did, and each left a fault that the next trial's change answered (section
+5). Run R14E built the signed-off revision 2 database (section 6); release
+1.1 has not been made, since no single run from a clean checkout has passed
+both levels. The figures below are those of the trials' and runs' logs and
+reports.
 
 2. Untouched database routed in the ECO session (trial E7)
 ==========================================================
