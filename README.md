@@ -82,6 +82,7 @@ record of both.
 | Die area (goal) | at most 18,208 um2 | 18,208 um2, 106.704 x 170.64 um | 18,208 um2 |
 | Setup, SS 0.63 V 100 C, 5% OCV | 0 ps | +1.87 ps | +1.92 ps |
 | Hold, every corner | 0 ps | +4.2 ps (worst corner) | +4.1 ps |
+| Port skew at SS, core_clk | at most 45.45 ps | 28.6 ps (`--release` run) | 28.1 ps |
 | Data slew | at most 320 ps | 282.2 ps at SS, 231.6 at TT, 236.4 at FF | the same |
 | Routing | no violation | 0 (sign-off routing check) | 0 |
 | DRC (sign-off deck on a draw of windows) | 0 markers | 0 on the run's draw of 40 of 198 windows | 0 |
@@ -170,8 +171,8 @@ levels, followed by `--release` on both configurations, and run R14 stopped
 in its ECO part (see Status). Runs R14 and R14E together signed off both
 levels on the code of 084dc3c but on two commits of one checkout. On that
 checkout, `signoff run signoff/sge.toml --release` and `signoff run
-signoff/sge_eco.toml --release` were started after R14E; their verdicts
-are in runs/runs.rst section 13.3 where they finished before this commit.
+signoff/sge_eco.toml --release` then gave `SIGNOFF PASS sge: 29 passed`
+and `SIGNOFF PASS sge_eco: 30 passed` (runs/runs.rst section 13.3).
 
 The hand-off views of revision 2 were built by R14E from the ECO database
 (`make eco-views`, in `build/handoff`; none is committed) and read back;
