@@ -95,9 +95,12 @@ eco-route-check:
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_route.tcl) RUN_LOG_NAME_STEM=eco_3_check \
 	    ECO_EDITED=eco_3_route.odb ECO_ROUTE_FROM=check ECO_ROUTE_STOP= ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES)
 
-# Extraction, final reports and GDS as the flow's final stage makes them
+# Extraction, final reports and GDS as the flow's final stage makes them,
+# one goal at a time, since the GDS is streamed from the report's DEF
 eco-final:
-	$(ECO_ORFS) do-6_report do-6_final.sdc do-gds
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-6_final.sdc
+	$(ECO_ORFS) do-gds
 
 eco: eco-synth
 	$(MAKE) --no-print-directory eco-edit
@@ -114,7 +117,8 @@ ECO_VARS = $(abspath $(ECO_FLOW_DIR))/objects/asap7/sge/eco/vars.tcl
 
 eco-views:
 	$(ECO_ORFS) vars
-	$(MAKE) --no-print-directory views views-readback FLOW_RESULTS=$(ECO_RESULTS) FLOW_VARS=$(ECO_VARS)
+	$(MAKE) --no-print-directory views FLOW_RESULTS=$(ECO_RESULTS) FLOW_VARS=$(ECO_VARS)
+	$(MAKE) --no-print-directory views-readback FLOW_RESULTS=$(ECO_RESULTS) FLOW_VARS=$(ECO_VARS)
 
 # Picture of the revision 2 block, the new cells in a colour of their own
 .PHONY: eco-block-picture

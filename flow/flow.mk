@@ -192,13 +192,17 @@ signoff-base:
 	    CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	echo $$status > build/signoff/base.status
 
+# The ECO part runs its own steps one at a time (-j1): under the -j2 of
+# make signoff, the final stage's report and GDS, and the views and their
+# read-back, would otherwise start together (run R15 streamed the GDS
+# before the final DEF was written).
 signoff-eco:
 	mkdir -p build/signoff
 	status=0; \
-	$(MAKE) eco && \
+	$(MAKE) -j1 eco && \
 	{ signoff run signoff/sge_eco.toml --out $(SIGNOFF_OUT)_eco $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) -k eco-checks || status=1; \
-	  $(MAKE) eco-views || status=1; } || status=1; \
+	  $(MAKE) -j1 -k eco-checks || status=1; \
+	  $(MAKE) -j1 eco-views || status=1; } || status=1; \
 	echo $$status > build/signoff/eco.status
 
 clean-flow:
