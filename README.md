@@ -31,36 +31,32 @@ GDS of release 1.0.1 (run R13).
 
 ## Status
 
-Revision 2 is **signed off**, and the base block (release 1.0.1) was
-signed off again, but **release 1.1 has not been declared**: the one
-recorded `make signoff` from a clean checkout that it needs did not finish
-in one piece.
+Release 1.1 (revision 2) is **declared on commit 6b02f7c, run R16**:
+`make signoff SIGNOFF_ARGS=--record NUM_CORES=12` from a clean clone of
+6b02f7c rebuilt release 1.0.1's layout (final DEF equal to R13's), gave
+`SIGNOFF PASS sge: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record`, ran the ECO and gave `SIGNOFF PASS sge_eco: 29
+passed; not applicable: antenna, rebuilt, levels, faults, record`, passed
+every own check on both databases, read the revision 2 views back with no
+failure, and exited with status 0 after 8,760 s (runs/runs.rst section
+13.5). Every sign-off figure of R16 equals that of R14 (base) and R14E
+(revision 2), so the table below holds for R16. Not yet run on R16's
+checkout: `signoff run signoff/sge.toml --release` and `signoff run
+signoff/sge_eco.toml --release`; the last such runs were on R14E's
+checkout (runs/runs.rst section 13.3), which passed both.
 
-* Run R14, `make signoff SIGNOFF_ARGS=--record NUM_CORES=12` from a clean
-  clone of 0bd12b7, rebuilt release 1.0.1's layout (final DEF equal to
-  R13's byte for byte) and gave `SIGNOFF PASS sge: 28 passed; not
-  applicable: frozen, antenna, rebuilt, levels, faults, record`, with every
-  own check on that database passed. Its ECO part stopped in the routing
-  check, whose checker ran the machine out of memory beside the routing
-  session, so `make signoff` exited with status 2.
-* Run R14E, `make signoff-eco SIGNOFF_ARGS=--record NUM_CORES=12` on the
-  same checkout updated to 084dc3c (route and check in separate sessions,
-  the checker in strips), rebuilt the ECO from the patched sources and gave
-  `SIGNOFF PASS sge_eco: 29 passed; not applicable: antenna, rebuilt,
-  levels, faults, record`; its own checks on the ECO database and the
-  read-back of the revision 2 views are given below.
-
-The release run still to make is `make signoff SIGNOFF_ARGS=--record` from
-a clean checkout of one commit, then `--release` on both configurations
-(signoff/pending, `release_1_1`). Open besides: setup is met by 1.9 ps at
-SS at the enable of a fine clock gate in the response unit, with no margin
-to spare, in both databases; the first-product latency of 8 cycles meets
-its limit with no margin; and with 3 slices (accepted by the requirements)
-the reference model sustains only 992 nonzeros per 1000 cycles on long
-columns, so the block is built with 4. Three survivors of the mutant
-check's default draw (12, 14 and 22) change no output in functional mode,
-in the base sources and in the patched copy; the design review gives the
-argument and the probe for each.
+Open: setup is met by 1.9 ps at SS at the enable of a fine clock gate in
+the response unit, with no margin to spare, in both databases; the
+first-product latency of 8 cycles meets its limit with no margin; and with
+3 slices (accepted by the requirements) the reference model sustains only
+992 nonzeros per 1000 cycles on long columns, so the block is built with
+4. Three survivors of the mutant check's default draw (12, 14 and 22)
+change no output in functional mode, in the base sources and in the
+patched copy; the design review gives the argument and the probe for
+each. The early clock-to-output of the revision 2 views (R14E read-back,
+at FF up to 10.94 ps ahead on the stream outputs and 21.40 ps on scan,
+against 10.85 and 21.32 in the table of integration notes section 9.2)
+has not been written into that table.
 
 The targets are compared below with the measured figures. The revision 2
 column comes from run R14E (`make signoff-eco SIGNOFF_ARGS=--record
@@ -165,14 +161,9 @@ Python 3 and Tcl. `make model` also needs Debian's `rumur` package. Only
 
 ## Release
 
-Release 1.1 (revision 2) has **not** been made: it needs one recorded `make
-signoff` from a clean checkout of the release commit that passes both
-levels, followed by `--release` on both configurations, and run R14 stopped
-in its ECO part (see Status). Runs R14 and R14E together signed off both
-levels on the code of 084dc3c but on two commits of one checkout. On that
-checkout, `signoff run signoff/sge.toml --release` and `signoff run
-signoff/sge_eco.toml --release` then gave `SIGNOFF PASS sge: 29 passed`
-and `SIGNOFF PASS sge_eco: 30 passed` (runs/runs.rst section 13.3).
+Release 1.1 (revision 2) is commit 6b02f7c with its release run R16 (see
+Status). The `--release` runs of both configurations on R16's checkout are
+still to be made.
 
 The hand-off views of revision 2 were built by R14E from the ECO database
 (`make eco-views`, in `build/handoff`; none is committed) and read back;
@@ -181,4 +172,4 @@ the integration notes (section 11) say what changed for the integrator.
 Release 1.0.1 is commit 2a4d44e, tag v1.0.1, with its release run R13
 (runs/runs.rst section 12): `SIGNOFF PASS sge` in the recorded run and
 with `--release`, every own check and the views' read-back passed, and
-make exited with status 0. It remains the released block.
+make exited with status 0. It is the frozen base of revision 2.
