@@ -408,6 +408,14 @@ models' clock-to-output, late in releases up to 1.0, agrees with the block
 from 1.0.1 on, and the early clock-to-output of section 9.2 must be
 allowed for at the receiving side.
 
+The hold margin inside the block is small: 4.1 ps at FF in release 1.0.1
+and 4.2 ps in revision 2, both from sign-off, which times the block alone
+with its own extraction. Chip-level timing with the block flat (its
+netlist and SPEF under the chip's clock tree and extraction) can read
+these paths differently; this was not run here. The integrator should
+include the block's internal hold paths at FF in the chip's flat timing
+rather than rely on the block's figure alone.
+
 11. Revision 2 (release 1.1)
 ============================
 
