@@ -453,7 +453,25 @@ the LEF's 1,672 signal pins equal the database's, the GDS holds 99,646
 instances with the 9 memories in place, the netlist links at SS and FF
 with 9,674 scan flip-flops in 16 chains, every loaded driver is annotated
 by the SPEF, and all 128 port timing values of section 9.1 agree within
-3 ps or 1%. The ports and their budgets are those of release 1.0.1. The
-read-back also printed the early clock-to-output of the outputs, which
-were not compared here with the table of section 9.2; the rule of that
-section stands for revision 2.
+3 ps or 1%. The ports and their budgets are those of release 1.0.1. Run
+R17 (commit 6b02f7c) built the views again, and its read-back passed the
+same checks with the same counts; its worst port timing differences were
+2.26 ps at SS and 1.88 ps at FF.
+
+The early clock-to-output of revision 2, measured as in section 9.2 by
+run R17's read-back at FF with the loads of section 3, in ps:
+
+===========  =======  =================  =================  ========  ========
+Interface    Outputs  Block, early min   Model min          Spread    Ahead
+===========  =======  =================  =================  ========  ========
+Stream       16       318.06             326.59             11.80     10.94
+Vector       42       310.24             321.70             22.67     20.71
+Product      196      292.90             307.30             16.90     15.47
+AXI          39       297.39             305.39             9.18      8.83
+Scan, core   15       290.28             305.85             21.62     21.40
+Scan, ctl    1        311.62             317.21             5.88      5.59
+===========  =======  =================  =================  ========  ========
+
+Against release 1.0.1 the ahead figures at FF changed by -0.19 to
++0.09 ps, and at SS they are 11.76 to 46.37 ps. The rule of section 9.2
+stands for revision 2, with these figures in place of that section's.

@@ -32,20 +32,20 @@ GDS of release 1.0.1 (run R13).
 ## Status
 
 Release 1.1 (revision 2) is **declared on commit 6b02f7c, runs R16 and
-R17**: `make signoff SIGNOFF_ARGS=--record NUM_CORES=12` from a clean clone
-of 6b02f7c rebuilt release 1.0.1's layout (final DEF equal to R13's in
-R16), gave `SIGNOFF PASS sge: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`, ran the ECO and gave `SIGNOFF PASS
-sge_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults,
+R17**: `make signoff SIGNOFF_ARGS=--record NUM_CORES=12` from a clean
+clone of 6b02f7c rebuilt release 1.0.1's layout (final DEF equal to R13's
+in R16), gave `SIGNOFF PASS sge: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`, ran the ECO and gave `SIGNOFF
+PASS sge_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults,
 record`, passed every own check on both databases, read the revision 2
 views back with no failure, and exited with status 0 (R16: 8,760 s,
-runs/runs.rst section 13.5). R17 repeated R16 on a new machine with the
-same figures, and on R17's checkout `signoff run signoff/sge.toml
---release` gave `SIGNOFF PASS sge: 29 passed` and `signoff run
-signoff/sge_eco.toml --release` gave `SIGNOFF PASS sge_eco: 30 passed`
-(runs/runs.rst section 13.6). Every sign-off figure of R16 and R17 equals
-that of R14 (base) and R14E (revision 2), so the table below holds for
-both.
+runs/runs.rst section 13.5). R17 repeated R16 on a new, slower machine
+with the same figures and exited with status 0 after 17,713 s, and on
+R17's checkout `signoff run signoff/sge.toml --release` gave `SIGNOFF PASS
+sge: 29 passed` and `signoff run signoff/sge_eco.toml --release` gave
+`SIGNOFF PASS sge_eco: 30 passed` (runs/runs.rst section 13.6). Every
+sign-off figure of R16 and R17 equals that of R14 (base) and R14E
+(revision 2), so the table below holds for both.
 
 Open: setup is met by 1.9 ps at SS at the enable of a fine clock gate in
 the response unit, with no margin to spare, in both databases; hold is met
@@ -56,12 +56,11 @@ first-product latency of 8 cycles meets its limit with no margin; and with
 992 nonzeros per 1000 cycles on long columns, so the block is built with
 4. Three survivors of the mutant check's default draw (12, 14 and 22)
 change no output in functional mode, in the base sources and in the
-patched copy; the design review gives the argument and the probe for
-each.
-The early clock-to-output of the revision 2 views (R14E read-back, at FF
-up to 10.94 ps ahead on the stream outputs and 21.40 ps on scan, against
-10.85 and 21.32 in the table of integration notes section 9.2) has not
-been written into that table.
+patched copy; the design review gives the argument and the probe for each.
+The revision 2 block can drive its outputs up to 21.40 ps (FF) and 46.37
+ps (SS) earlier than its timing models' clock-to-output (R17 read-back);
+the integration notes, section 11, give the figures for each interface and
+the allowance that the receiving side must make for hold.
 
 The targets are compared below with the measured figures. The revision 2
 column comes from run R14E (`make signoff-eco SIGNOFF_ARGS=--record
