@@ -111,8 +111,9 @@ early sign-off check, the floorplan and scan chain checks with their failure
 cases, the Vt count and the waiter-path check. For revision 2 it also runs
 the lock, design, bench, coverage and mutant checks of `sge_eco` on the
 patched copy of the sources, the tag-stall case check and the bench's exit
-status on a failing case. A clean-clone run of b7c28bc with an empty HOME
-took 16 min 3 s on this machine, beside other runs.
+status on a failing case. A clean-clone run of fe8c31d with an empty HOME
+passed in 24 min 52 s on the current, slower machine, beside the last
+steps of run R17.
 
 `make signoff` builds both levels from empty build folders. It rebuilds the
 block of release 1.0.1 to GDS (`make final`) and then runs two parts side by
