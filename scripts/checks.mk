@@ -16,10 +16,10 @@ IDLE_THREADS  ?= 4
 OPENROAD_CHECK = openroad -no_init -no_splash -exit
 CASES          = tests/cases
 
-.PHONY: checks check-waiter-path check-idle-power check-vt check-reset check-gates check-scan check-scan-case \
+.PHONY: checks check-waiter-path check-idle-power check-vt check-reset check-gates check-scan check-scan-case check-clock \
         check-own-fail
 
-checks: check-waiter-path check-vt check-reset check-gates check-scan check-idle-power
+checks: check-waiter-path check-vt check-reset check-gates check-scan check-idle-power check-clock
 
 # ----------------------------------------------------------------------------
 # Checks on the design
@@ -32,6 +32,14 @@ check-waiter-path: macros
 check-idle-power: macros
 	scripts/idle_power $(CHECK_NETLIST) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --design $(CHECK_DESIGN) \
 	    --threads $(IDLE_THREADS) --build $(CHECKS_DIR)/idle
+
+# Skew and mean insertion of the core_clk registers, final and extracted:
+# limits at SS, figures at FF
+check-clock: macros
+	for corner in SS FF; do \
+	    CLOCK_DB=$(CHECK_DB) CLOCK_SPEF=$(CHECK_SPEF) CLOCK_CORNER=$$corner \
+	        CLOCK_TABLE=$(CHECKS_DIR)/clock_targets_$$corner.rst $(OPENROAD_CHECK) scripts/clock_targets.tcl || exit 1; \
+	done
 
 check-vt: macros
 	VT_DESIGN=$(CHECK_DB) $(OPENROAD_CHECK) scripts/vt_share.tcl
@@ -99,3 +107,24 @@ check-chains-fail:
 	grep -Eq "^FAIL +chain domain +chain 15 on core_clk \(1\) and ctl_clk" $(CHECKS_DIR)/own-fail/chains.log
 	@grep -E "^(FAIL|PASS) +(chain|scan)" $(CHECKS_DIR)/own-fail/chains.log
 	@echo "check_floorplan: failed as expected on a core_clk flop in the ctl_clk chain"
+
+# ----------------------------------------------------------------------------
+# Clock tree diagnosis
+# ----------------------------------------------------------------------------
+
+DIAG_DIR      ?= build/diagnosis
+DIAG_NETLIST  ?= $(FLOW_RESULTS)/6_final.v
+DIAG_FULL_VCD ?= $(CHECKS_DIR)/idle/full.vcd
+DIAG_IDLE_VCD ?= $(CHECKS_DIR)/idle/idle.vcd
+
+.PHONY: clock-diagnosis
+
+clock-diagnosis: macros
+	for corner in SS FF; do \
+	    DIAG_DB=$(CHECK_DB) DIAG_SPEF=$(CHECK_SPEF) DIAG_OUT=$(DIAG_DIR) DIAG_CORNER=$$corner \
+	        MACRO_DIR=$(MACRO_DIR) $(OPENROAD_CHECK) scripts/clock_diagnosis.tcl || exit 1; \
+	done
+	POWER_NETLIST=$(DIAG_NETLIST) POWER_SPEF=$(CHECK_SPEF) POWER_VCD=$(DIAG_FULL_VCD) POWER_WINDOW=full \
+	    POWER_TABLE=$(DIAG_DIR)/clock_power_full.txt MACRO_DIR=$(MACRO_DIR) sta -no_init -no_splash -exit scripts/clock_power.tcl
+	POWER_NETLIST=$(DIAG_NETLIST) POWER_SPEF=$(CHECK_SPEF) POWER_VCD=$(DIAG_IDLE_VCD) POWER_WINDOW=idle \
+	    POWER_TABLE=$(DIAG_DIR)/clock_power_idle.txt MACRO_DIR=$(MACRO_DIR) sta -no_init -no_splash -exit scripts/clock_power.tcl
