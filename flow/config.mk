@@ -100,7 +100,15 @@ export SGE_PORT_BUFFER       = BUFx2_ASAP7_75t_L
 # at TT on 11 pins of slice 0's product register, whose leaf net had 12
 # sinks over 74 um of half-perimeter after the tree.
 export CTS_ARGS               = -sink_clustering_enable -sink_clustering_max_diameter 25 \
-                                -repair_clock_nets -balance_levels
+                                -repair_clock_nets -buf_list $(SGE_CLOCK_BUFFER) \
+                                -root_buf $(SGE_CLOCK_ROOT_BUFFER)
+
+# SLVT tree buffers and fine gates (section 12 of the specification): the
+# tree builder's default, BUFx24 LVT throughout, put 422 ps of insertion on
+# the registers at placement, and these took it to 327 ps (trial T3).
+export SGE_CLOCK_BUFFER       = BUFx16f_ASAP7_75t_SL
+export SGE_CLOCK_ROOT_BUFFER  = BUFx24_ASAP7_75t_SL
+export SGE_FINE_GATE_CELL     = ICGx4_ASAP7_75t_SL
 
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
@@ -108,6 +116,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SGE_SDC_FILE           = $(PROJECT_ROOT)/constraints/sge.sdc
 export SGE_CLOCK_REPORT       = $(PROJECT_ROOT)/scripts/clock_report.tcl
 export SGE_BALANCE_BUFFER     = BUFx4_ASAP7_75t_L
+# Gate balance (cts_post.tcl): a gate whose registers are further than the
+# tolerance (ps) from the mean arrival is clocked from another tree net.
+# The stream port gates aim ahead of the mean by the lead (ps), within the
+# 45.45 ps port skew limit.
+export SGE_GATE_BALANCE_TOLERANCE = 6
+export SGE_STREAM_CLOCK_LEAD      = 10
+# ctl_clk's balance buffers are of the core tree's threshold flavour, so
+# that its offset from the core mean stays small at FF as well as at SS
+# (release 1.1's LVT buffers: +11.7 ps at SS, -8.8 ps at FF)
+export SGE_CTL_BALANCE_BUFFER     = BUFx4_ASAP7_75t_SL
 # Hold delay cells after the tree's hold repair (cts_post.tcl): the cell,
 # at most this many a pin, and the setup slack (ps) kept above the margin
 export SGE_HOLD_DELAY_CELL    = HB2xp67_ASAP7_75t_L
@@ -125,7 +143,7 @@ export SGE_INPUT_HOLD_EXTRA   = 15
 # cts_post.tcl; trial T1 on R8's placement: hold +8.9 ps after the tree,
 # 53 cells).
 export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 30
 # Slew repair aims 15% under the Liberty limit: R7's sign-off found three
 # pins over 320 ps at SS after detailed routing (395.6 ps worst, a scan
 # input of a crossbar FIFO register).

@@ -106,6 +106,269 @@ proc driver_location {net} {
 }
 
 # ----------------------------------------------------------------------------
+# Gate balance
+# ----------------------------------------------------------------------------
+
+# The tree builder matches the branches across the clock gates with chains
+# of delay buffers, a whole buffer at a time, and in trial T3 it left the
+# registers behind the crossbar and coalescer gates 20 ps after the mean
+# and those behind the slice gates 25 ps before it. Each gate's clock pin
+# moves instead to the tree net, upstream of any gate, whose arrival puts
+# the gate's registers at the mean, and delay buffers left without a load
+# are removed. The stream port gates aim SGE_STREAM_CLOCK_LEAD ahead of the
+# mean, so that the port registers' input setup pays for their hold.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc pin_arrival {iterm clock} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $times $clock slow]} {
+        return [expr {[dict get $times $clock slow] * 1e12}]
+    }
+    return ""
+}
+
+# Register clock pins below a net, through buffers and clock gates
+proc registers_below {net} {
+    set found   {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net     [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            } elseif {![[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {iterms clock} {
+    set times {}
+    foreach iterm $iterms {
+        set time [pin_arrival $iterm $clock]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Buffers whose output drives nothing, such as a delay chain whose gate
+# has moved, are removed back to the first buffer that still has a load
+proc remove_idle_buffers {} {
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+                continue
+            }
+            if {[llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                incr removed
+                set found 1
+            }
+        }
+    }
+    return $removed
+}
+
+# Stream port gates: the gate on the trunk above each register that a
+# stream input reaches
+proc trunk_gate {iterm} {
+    set gate ""
+    set net  [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set gate $driver
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    return $gate
+}
+
+set ::stream_gates {}
+foreach pin [get_fanout -from [get_ports {st_valid* st_last* st_col* st_row* st_value*}] -endpoints_only -flat] {
+    set clock_pin [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+        set gate [trunk_gate $clock_pin]
+        if {$gate ne ""} {
+            dict set ::stream_gates [$gate getName] 1
+        }
+    }
+}
+utl::report "Stream port gates: [dict size $::stream_gates]"
+
+# A unit is a clock gate's clock pin, or a load of a delay buffer's net.
+# It may move only to a net of its own domain, the trunk for a gate on the
+# trunk and the buffers below a root gate for the units behind it, and
+# never into its own subtree.
+proc balance_units {root} {
+    set units {}
+    foreach net [tree_nets $root] {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set delayed [expr {$driver ne "" && [string match delaybuf_* [$driver getName]]}]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                lappend units [list $iterm [[$inst findITerm GCLK] getNet] {}]
+            } elseif {$delayed && [string match BUF* $master] && ![string match delaybuf_* [$inst getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend units [list $iterm $output [tree_nets $output]]
+                }
+            }
+        }
+    }
+    return $units
+}
+
+# Moves each unit of the domain whose registers stray from the target
+# (ps) to the domain's net that brings them nearest it, and returns the
+# count of units moved
+proc balance_domain {root target lead} {
+    sta::worst_slack_cmd max
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set reach [expr {20 * $units}]
+    set arrivals {}
+    foreach net [tree_nets $root] {
+        set arrival [net_arrival $net core_clk]
+        if {$arrival ne ""} {
+            lappend arrivals [list $net $arrival {*}[driver_location $net]]
+        }
+    }
+    # One new load a net and round: each load slows the net for the next
+    set moved 0
+    set taken {}
+    foreach unit [balance_units $root] {
+        lassign $unit iterm output below
+        set inst [$iterm getInst]
+        set aim  $target
+        if {[dict exists $::stream_gates [$inst getName]]} {
+            set aim [expr {$target - $lead}]
+        }
+        set mean [mean_arrival [registers_below $output] core_clk]
+        set now  [pin_arrival $iterm core_clk]
+        if {$mean eq "" || $now eq "" || abs($mean - $aim) < $::env(SGE_GATE_BALANCE_TOLERANCE)} {
+            continue
+        }
+        set wanted [expr {$now + $aim - $mean}]
+        set net    [$iterm getNet]
+        lassign [$inst getLocation] x y
+        set best      $net
+        set best_cost [expr {abs($now - $wanted)}]
+        foreach entry $arrivals {
+            lassign $entry candidate arrival cx cy
+            if {$candidate in $below || [dict exists $taken $candidate]} {
+                continue
+            }
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            set cost [expr {abs($arrival - $wanted) + 2.0 * max($distance - $reach, 0) / $units}]
+            if {$cost < $best_cost - 3.0} {
+                set best      $candidate
+                set best_cost $cost
+            }
+        }
+        if {$best ne $net} {
+            $iterm disconnect
+            $iterm connect $best
+            dict set taken $best 1
+            incr moved
+            utl::report [format "Clock balance: %s at %.1f ps for %.1f, from %s" \
+                [string map {\\ {}} [$inst getName]] $mean $aim [$best getName]]
+        }
+    }
+    return $moved
+}
+
+# Each root gate's domain is made even first, around its own mean, and
+# the root gates and the trunk's own branches are then brought to the
+# mean of all registers
+set core_root [[$block findBTerm core_clk] getNet]
+set root_gates {}
+foreach net [tree_nets $core_root] {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+            lappend root_gates $inst
+        }
+    }
+}
+for {set round 0} {$round < 3} {incr round} {
+    set moved 0
+    foreach gate $root_gates {
+        sta::worst_slack_cmd max
+        set output [[$gate findITerm GCLK] getNet]
+        set mean [mean_arrival [registers_below $output] core_clk]
+        if {$mean ne ""} {
+            incr moved [balance_domain $output $mean 0]
+        }
+    }
+    set removed [remove_idle_buffers]
+    estimate_parasitics -placement
+    utl::report [format "Clock balance, gate domains, round %d: %d units moved, %d idle buffers removed" \
+        $round $moved $removed]
+    if {!$moved} {
+        break
+    }
+}
+for {set round 0} {$round < 3} {incr round} {
+    set moved [balance_domain $core_root [mean_clock_arrival core_clk slow] $::env(SGE_STREAM_CLOCK_LEAD)]
+    set removed [remove_idle_buffers]
+    estimate_parasitics -placement
+    utl::report [format "Clock balance, trunk, round %d: %d units moved, %d idle buffers removed" \
+        $round $moved $removed]
+    if {!$moved} {
+        break
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Memory clock pins
 # ----------------------------------------------------------------------------
 
@@ -209,7 +472,7 @@ utl::report [format "Clock balance: core_clk %.1f ps, ctl_clk %.1f ps before" $c
 # Each round adds the buffers that the last stage delay calls for. Later
 # buffers drive less than the first, so the delay is measured each round.
 proc balance_buffer {net x y index} {
-    insert_buffer -buffer_cell $::env(SGE_BALANCE_BUFFER) -net $net -location [list $x $y] \
+    insert_buffer -buffer_cell $::env(SGE_CTL_BALANCE_BUFFER) -net $net -location [list $x $y] \
         -buffer_name ctl_clk_balance_$index -net_name ctl_clk_balance_$index
 }
 

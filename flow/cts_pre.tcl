@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_pre.tcl : clock wire model and memory clock pins
+# cts_pre.tcl : clock wire model, gate sizes and memory clock pins
 # ============================================================================
 
 # Clock nets are routed on M4 and above, so the tree is estimated with M5
@@ -47,3 +47,22 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 utl::report "Clock pins of cells recorded: [llength $::clock_sinks]"
+
+# ----------------------------------------------------------------------------
+# Fine clock gates
+# ----------------------------------------------------------------------------
+
+# Synthesis maps the register-enable gates to ICGx1 RVT, and each of them
+# drives the first buffer of its own subtree. At SS that cell took about
+# 35 ps and left a slow edge at a BUFx24 input, on the deepest branch of
+# the tree (root gate, fine gate, leaf). The SLVT x4 gate cuts the branch
+# by about 40 ps at a cost of 272 SLVT cells.
+set fine_gate [[ord::get_db] findMaster $::env(SGE_FINE_GATE_CELL)]
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster $fine_gate
+        incr resized
+    }
+}
+utl::report "Fine clock gates resized to $::env(SGE_FINE_GATE_CELL): $resized"

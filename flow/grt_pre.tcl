@@ -20,3 +20,9 @@ foreach {layer adjustment} {M2 0.65 M3 0.5 M4 0.15 M5 0.15 M6 0.15 M7 0.15} {
 # The routed wire of such a net is longer than its estimate, so repair now
 # splits every net over 64 loads.
 set_max_fanout 64 [current_design]
+
+# Clock trunk
+# The clock nets that drive no register or gate directly run on M6 and M7,
+# whose resistance is 40% below M4 and M5's, and keep off the crowded
+# lower layers. The leaf nets take the signal layers.
+set_routing_layers -clock M6-M7
