@@ -570,3 +570,90 @@ The findings are listed in the table below, in the terms of section 2.
      - Serious
      - Four copies of the select gate, each for eight bits.
      - Sign-off ``electrical`` on the ECO database
+
+4. Release 1.2
+==============
+
+Release 1.2 rebuilds the base's core clock tree for setup margin, fewer
+hold cells and less clock power, and applies revision 2 again on the new
+base (block specification, section 6.5). The plan of that change was read
+in the same way, from the requirements and the plan alone, with the clock
+tree worked against the ECO of section 3 and the limits. The findings are
+listed in the table below. The covers that name the ECO database or the
+release run have not run yet; the run records say which did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR26
+     - The base is repaired to +20 ps, so many coalescer decision paths end
+       between +20 and +30 ps. A tap rule of 20 ps buffers none of the 68
+       taps, and a head-column path at +24 ps that loses 5 ps to its new
+       load ends at +19 ps. Every existing cell is locked, so the source
+       cannot be upsized.
+     - Serious
+     - A tap takes its source through a buffer wherever the source has
+       under 40 ps of setup, and the ECO record lists every tapped path's
+       slack before and after.
+     - Setup goal of +20 ps on the ECO database; the ECO record's table of
+       tapped paths
+   * - DR27
+     - The 60 ps clock slew was taken as unmeasured at TT and sized at SS.
+     - No fault
+     - Sign-off measures the clock-pin slew at TT, where run R9's miss was
+       reported.
+     - Sign-off ``clocks``
+   * - DR28
+     - Most hold cells sit on the stream inputs, and their need is a fixed
+       part plus the port register's lateness after the mean, so a smaller
+       skew alone removes only about 13 ps an input.
+     - Serious
+     - The goal is fewer hold cells than release 1.1's final database,
+       both counted. The stream port gates are clocked 10 ps ahead of the
+       mean, inside the 45.45 ps port skew limit.
+     - Hold cells by group in the run records; sign-off hold and port skew
+   * - DR29
+     - The ECO's counter gate on a leaf puts its 32 flip-flops one gate
+       delay after that leaf, so they become the latest sinks of a 50 ps
+       tree on the handed-off database.
+     - Serious
+     - The gate joins a tree net whose arrival is the registers' mean less
+       the gate and its buffer. The skew and insertion limits are checked
+       on the ECO database too.
+     - Own clock check (``make check-clock``) on both databases
+   * - DR30
+     - Frozen exceptions taken from the ECO's own result would accept any
+       rewiring and never fail.
+     - Minor
+     - The exceptions are written for the new base from its chain order,
+       each with its reason.
+     - Sign-off ``frozen`` on the ECO database
+   * - DR31
+     - An ECO session without the base's clock layers reroutes or flags the
+       trunk nets, which now lie on M6 and M7, in its no-change route.
+     - Minor
+     - The ECO session takes the base's routing settings, and the
+       no-change route is repeated on the new base.
+     - ECO record: no-change route on the release 1.2 base
+   * - DR32
+     - Moving gating points down makes more of the tree run in idle while
+       gated full-load power falls, and both push the idle share toward
+       its 15% limit.
+     - Minor
+     - Idle and full-load power are measured for each tree that is carried
+       to routing, and gates are not split beyond the 15% limit.
+     - Own idle power check on both databases
+   * - DR33
+     - ``ctl_clk`` is balanced to the core's mean at SS only, so its offset
+       changes sign at FF (+11.7 ps at SS, -8.8 ps at FF in release 1.1),
+       and the short level paths between the domains take it as hold.
+     - Minor
+     - The balance buffers are SLVT like the core tree, so the offset scales
+       with it, and the offset is given at SS and FF.
+     - Sign-off hold at FF; own clock check; integration notes

@@ -549,8 +549,8 @@ The gates near the root follow the data flow. Each stream's port FIFO has a
 gate beside the west edge, enabled from ``st_valid`` and ``st_ready`` at the
 pins. One gate covers the merge tree, enabled from its registered valids and
 occupancy. The coalescer, the tag pool, the response unit, each slice and
-the crossbar have one gate each. A gate high in the tree is clocked about
-300 ps ahead of the registers behind it, so these enables are formed from
+the crossbar have one gate each. A gate high in the tree is clocked up to
+270 ps ahead of the registers behind it, so these enables are formed from
 registers with little logic after them, and each opens in every cycle in
 which one of its registers can change. The tag pool's gate opens while the
 next-tag register is empty, the root has a head, a request waits, a response
@@ -566,17 +566,43 @@ enables.
 6.5 Clock tree
 --------------
 
-Each clock has one tree from its pin at the middle of the south edge. The
-levels are balanced across the clock gates, each memory is clocked from the
-tree net whose arrival matches the mean of the registers that feed it (less
-95 ps for its own buffer and wire), and buffers at the root of ``ctl_clk``
-bring its mean register arrival up to that of ``core_clk`` at SS. The root
-gates are the x3 SLVT clock gate and leaf clusters are held to 25 um, both
-since run R10 (commit a7d07fa). The insertion delay and skew of run R12 are
-given below, from the final stage with extracted parasitics.
+Each clock has one tree from its pin at the middle of the south edge. From
+release 1.2 the core tree is built as follows.
+
+* Cells. The tree buffers are BUFx16f SLVT with a BUFx24 SLVT root, and the
+  272 fine gates that synthesis maps to ICGx1 RVT become ICGx4 SLVT before
+  the tree is built. The root gates stay the x3 SLVT gate. Each gate drives
+  the first buffer of its own subtree, so the x4 gate is sized to that
+  buffer's input and not to the registers behind it. Leaf clusters are held
+  to 25 um.
+* Balance. The tree builder matches branches with chains of delay buffers,
+  a whole buffer at a time. After it, each gate's clock pin and each load
+  of a delay buffer's net is moved to the net of its own domain (the trunk
+  for a root gate, the buffers below a root gate for what lies behind it)
+  whose arrival brings the registers below it nearest the mean, one new
+  load per net and round. Delay buffers left without a load are removed.
+  Each root gate's domain is evened out first, around its own mean, and
+  the trunk then brings each domain to the mean of all registers.
+* Stream port registers. The stream port gates aim 10 ps ahead of the mean,
+  so that the port registers' ample input setup pays for part of their
+  hold.
+* Trunk. The clock nets that drive no register or gate are routed on M6
+  and M7, and the leaf nets take the signal layers.
+* Memories and ``ctl_clk``. Each memory is clocked from the tree net whose
+  arrival matches the mean of the registers that feed it (less 95 ps for
+  its own buffer and wire). SLVT buffers at the root of ``ctl_clk`` bring
+  its mean register arrival to that of ``core_clk`` at SS.
+
+No root gate was split. After the tree every gate enable kept at least
+26.8 ps of setup (trial T3), against 10.5 ps in release 1.1, and a copy of
+a gate would run its own subtree in idle. The limits of the tree, for the
+``core_clk`` registers at SS on the final, extracted database, are a skew
+of at most 50 ps and a mean insertion of at most 330 ps. They are checked by
+``make check-clock`` on both levels. The figures of release 1.1 (runs R12 to
+R17) are given below for comparison.
 
 ===================  ======  ==============  ==============
-Sinks                Corner  R12 mean (ps)   R12 skew (ps)
+Sinks                Corner  1.1 mean (ps)   1.1 skew (ps)
 ===================  ======  ==============  ==============
 core_clk registers   SS      405.4           90.7
 core_clk registers   FF      254.4           60.4
@@ -586,22 +612,15 @@ ctl_clk registers    SS      417.1           11.9
 ctl_clk registers    FF      245.6           2.6
 ===================  ======  ==============  ==============
 
-The margins follow from these figures and from the sign-off checks of run
-R12.
+The margins follow from these figures and from the sign-off checks.
 
 * Port registers must lie within 45.45 ps (5% of the period) of the mean
-  register arrival. Run R12 measured 28.1 ps at SS, so 17.4 ps remain.
-* The memories arrive 15.6 ps before the registers' mean at SS, and
-  ``ctl_clk`` 11.7 ps after ``core_clk`` (run R12), well inside a core
-  period for the paths between the domains.
+  register arrival.
 * A gate is clocked early in the tree, so its enable has less than a
-  period. The worst enable in run R12 is that of a fine gate in the
-  response unit (``_65809_``), clocked 314 ps after the pin at SS and
-  launched by a head register of response port 1 at 440 ps. Its 730 ps of
-  clock-to-output and logic meets setup by 1.9 ps, which is also the
-  block's worst setup slack. Every root gate enable kept more.
-* Clock slew at TT must not exceed 60 ps. Run R12 measured 49.2 ps, so
-  10.8 ps remain.
+  period. In release 1.1 the worst enable, that of a fine gate in the
+  response unit (``_65809_``), was clocked 314 ps after the pin at SS and
+  launched at 440 ps, and met setup by 1.9 ps.
+* Clock slew at TT must not exceed 60 ps.
 
 7. Floorplan
 ============

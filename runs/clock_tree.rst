@@ -284,3 +284,96 @@ with sign-off's activity. Hold cells were assigned to groups by the
 endpoints that they reach, and a cell in front of several groups went to
 the larger one. The memories' clock pin power was not split from the
 memories.
+
+2. Tree trials
+--------------
+
+2.1 Sessions on the placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stages up to placement are unchanged since release 1.1, so every trial
+starts from run R17's placed database (``3_place.odb``). The first trials
+were sessions of their own on it: ``cts_pre.tcl``, the tree builder with
+the arguments under trial, then any step of ``cts_post.tcl`` under trial,
+and the register arrivals at SS with parasitics estimated from placement
+(the clock wire model of M5). They stop before the memories are hung, the
+repair and the legalization, so they compare trees with each other and not
+with a finished stage. The table below gives each in the order run.
+
+=====  ====================================================  ========  =========  ========  =========
+Trial  Tree                                                  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+=====  ====================================================  ========  =========  ========  =========
+C1     Release 1.1's arguments (BUFx24 LVT throughout)       385.4     422.2      457.6     72.2
+C2     BUFx4 to BUFx24 SLVT offered; BUFx24 SLVT taken       346.0     382.0      416.6     70.6
+C3     BUFx16f SLVT tree, BUFx24 SLVT root                   345.0     373.3      403.9     58.9
+C4     C2 with fine gates SLVT, sized x2 to x4 by fanout     305.3     337.3      365.2     59.9
+C5     C3 with the fine gates of C4                          302.2     326.6      356.5     54.4
+C6     C5 with a BUFx24 at the clock pin                     308.8     333.2      363.1     54.3
+C7     C5 with every fine gate ICGx4 SLVT                    302.2     327.4      348.5     46.3
+C8     C7, gate balance on the trunk, streams 20 ps ahead    302.2     323.8      348.5     46.3
+C9     C7, balance in every gate domain and on the trunk     279.8     324.5      342.6     62.8
+C10    C9 with the streams at the mean                       304.6     327.6      346.8     42.2
+C11    C9 with the streams 10 ps ahead                       300.2     325.4      342.6     42.4
+C12    C11 without the tree builder's dummy loads            299.3     323.0      342.6     43.3
+=====  ====================================================  ========  =========  ========  =========
+
+The tree builder takes one buffer from the list it is offered, the largest
+(C2), so the buffer size is set by the list. The SLVT flavour alone took 40
+ps from the mean (C2). The fine gates were the next cause. Each ICGx1 RVT
+drives the first BUFx24 of its subtree and took 30 to 34 ps with a slow
+edge (section 1.2). The x4 SLVT gate took 40 to 45 ps more from the mean
+and, with the BUFx16f tree, cut the skew to 46 ps (C7). A buffer at the
+clock pin added its own delay and gained nothing (C6), so the port net
+stays as it is.
+
+The balance moves the clock pin of each gate, and each load of a delay
+buffer's net, to the net of its own domain whose arrival brings the
+registers below it nearest the target. The first version moved every unit
+of a round on the arrivals at the round's start, so several units moved to
+one net, slowed it, and moved back in the next round. One new load a net
+and round ended that. C9 aimed the streams' port gates 20 ps ahead of the
+mean, and their directly clocked registers fell to 279.8 ps, because the
+gate's whole domain moves with it. At 10 ps ahead (C11) the minimum stays
+at 300 ps. The tag pool's gate stays 13 ps early because its nearest trunk
+nets lie 1 ps and 23 ps away from its aim. A step finer than a tree level
+is not available to the balance.
+
+2.2 Trials T3 and T4 to global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T3 is the flow of C7 with the setup repair margin raised from 10 to 30 ps,
+so that sign-off keeps the 20 ps goal. T4 adds the balance of C11, SLVT
+balance buffers on ``ctl_clk`` and the clock nets that drive no register
+or gate on M6 and M7 (``set_routing_layers -clock M6-M7`` before global
+routing). Both ran the tree and global routing stages on 8 threads. The
+figures below are the flow's, at SS, with the clock report after the tree
+and the same measure on the global routes.
+
+=============================  ==========  ==========  ==========
+Figure                         R17         T3          T4
+=============================  ==========  ==========  ==========
+Mean after the tree (ps)       423.0       327.7       325.8
+Skew after the tree (ps)       92.6        48.3        43.8
+Mean at global route (ps)      \-          335.5       317.3
+Skew at global route (ps)      \-          45.7        46.5
+ctl_clk offset, SS (ps)        +3.4        +10.4       -2.6
+ctl_clk offset, FF (ps)        -13.7       -17.7       -12.1
+Setup at global route (ps)     \-          +28.1       +30.1
+Hold at global route (ps)      \-          +10.0       +10.0
+Delay buffers                  170         130         92
+Hold delay cells               1,173       1,192       1,182
+Repair hold buffers            3,357 (f)   2,263       1,936
+Global route overflow          0           0           0
+=============================  ==========  ==========  ==========
+
+The offsets are ``ctl_clk``'s mean less ``core_clk``'s after the tree.
+(f) is R17's final database. The trunk on M6 and M7 took 18 ps off the
+mean at global route (T4 against T3), and M6 and M7 went from 3.9% and
+9.4% to 5.9% and 10.6% of their capacity. The worst setup path of T3 ran
+from a stream FIFO register clocked at 359.8 ps to a merge leaf at 310.9
+ps, the case that the balance removes. In T4 the earliest groups at global
+route are the tag pool (304.3 ps mean) and the streams' port registers
+(317.3 ps mean, 292.7 ps minimum), and the latest a slice register at
+339.3 ps. Every gate enable kept at least 26.8 ps of setup after T3's tree,
+against 10.5 ps in R17, so no gate was split. T4 went on to detailed
+routing; T3's detailed route was stopped after 13 minutes in favour of T4.
