@@ -377,3 +377,12 @@ route are the tag pool (304.3 ps mean) and the streams' port registers
 339.3 ps. Every gate enable kept at least 26.8 ps of setup after T3's tree,
 against 10.5 ps in R17, so no gate was split. T4 went on to detailed
 routing; T3's detailed route was stopped after 13 minutes in favour of T4.
+
+Trial T5 repeated T4 with the tree builder's dummy loads left out
+(``-dont_use_dummy_load``), which C12 had shown to cost little skew at
+placement. At global route it gave 315.5 ps of mean and 48.1 ps of skew
+(T4: 317.3 and 46.5), setup +29.7 ps and hold +10.1 ps, with 658 cells
+fewer, 1,171 hold delay cells and 2,198 repair hold buffers (T4: 1,182 and
+1,936). Its skew margin to the 50 ps limit is smaller and its hold cells
+more, so the flow keeps the dummy loads. Their power (0.26 mW at full load
+in release 1.1, section 1.8) is small beside that.

@@ -32,6 +32,25 @@ figure = "nets_rerouted"
 max    = 2454
 
 # ----------------------------------------------------------------------------
+# Release 1.2 goals
+# ----------------------------------------------------------------------------
+
+# Setup margin at SS that the rebuilt clock tree buys (release 1.1: +1.9 ps)
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.020
+
+# Register skew of the extracted tree (release 1.1: 90.7 ps at SS)
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.050
+
+# Power at TT on the workload below release 1.1's 64.09 mW
+[[goal]]
+figure = "power_mw"
+max    = 64.08
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
