@@ -386,3 +386,34 @@ fewer, 1,171 hold delay cells and 2,198 repair hold buffers (T4: 1,182 and
 1,936). Its skew margin to the 50 ps limit is smaller and its hold cells
 more, so the flow keeps the dummy loads. Their power (0.26 mW at full load
 in release 1.1, section 1.8) is small beside that.
+
+3. Trial T4 to the final stage
+------------------------------
+
+T4 was routed on 8 threads (detailed routing 2 h 32 min, 0 violations at
+the end) and taken through the final stage of the flow. Sign-off was not
+run on it, and the ECO of revision 2 was not applied to it. The figures
+below are the flow's final report (extracted, each corner read with its
+own SPEF) and ``make check-clock``'s SS session on the final database.
+
+============================  ===========  ===========
+Figure                        R17 (1.1)    T4
+============================  ===========  ===========
+Mean register insertion, SS   405.4 ps     302.6 ps
+Register skew, SS             90.7 ps      52.0 ps
+Mean register insertion, FF   254.4 ps     203.8 ps
+Register skew, FF             60.4 ps      39.9 ps
+ctl_clk offset, SS            +11.7 ps     +14.2 ps
+ctl_clk offset, FF            -8.8 ps      +1.8 ps
+Setup, SS (flow)              +1.9 ps (s)  +34.3 ps
+Hold, FF (flow)               +4.1 ps (s)  +0.7 ps
+============================  ===========  ===========
+
+(s) is sign-off's figure of R17. The mean insertion meets its limit of 330
+ps with 27 ps to spare, and the check fails the skew (``CHECK
+core_clk_skew_ps 52.0 50 FAIL``), 2 ps over the limit: the tree lost 6 ps
+of its balance between global route (46.5 ps) and extraction. Hold at FF
+is met by only 0.7 ps in the flow's report, on a ``core_clk`` path, so the
+hold repair margin of the tree stage is not carried to the end. These are
+the next work, on the tree stage: the balance against the extracted
+arrivals, and hold at FF.

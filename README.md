@@ -31,6 +31,18 @@ GDS of release 1.0.1 (run R13).
 
 ## Status
 
+Release 1.2, which rebuilds the core clock tree for margin (block
+specification, section 6.5), is **in progress and not signed off**. The
+flow of this commit builds the new tree: SLVT tree buffers and fine gates,
+each gate and delay chain balanced to the mean arrival by tree net, and
+the trunk on M6 and M7. Its trial T4 (runs/clock_tree.rst, section 3) was
+routed with no violation and, in the flow's final report, has 302.6 ps of
+mean register insertion (limit 330 ps, release 1.1 405.4 ps), 52.0 ps of
+skew at SS (limit 50 ps, open, 90.7 ps in 1.1), setup +34.3 ps at SS and
+hold +0.7 ps at FF. Sign-off has not run on it, and revision 2 has not been
+applied to it; both are listed in signoff/pending. The release 1.1 figures
+below come from release 1.1's own commit, 6b02f7c.
+
 Release 1.1 (revision 2) is **declared on commit 6b02f7c, runs R16 and
 R17**: `make signoff SIGNOFF_ARGS=--record NUM_CORES=12` from a clean
 clone of 6b02f7c rebuilt release 1.0.1's layout (final DEF equal to R13's
