@@ -583,9 +583,23 @@ release 1.2 the core tree is built as follows.
   load per net and round. Delay buffers left without a load are removed.
   Each root gate's domain is evened out first, around its own mean, and
   the trunk then brings each domain to the mean of all registers.
+* Small gated trees. The tree builder gives every gated net a root buffer
+  and two leaf buffers. Below a gate that clocks at most eight registers
+  and no gate or memory, the root buffer drives the registers itself, and
+  the other buffers and their dummy loads are removed. In trial T4's tree
+  this applied to 152 of the 272 fine gates and about 300 BUFx24 SLVT
+  buffers, which held 0.9 mW of the clock network's power at TT.
 * Stream port registers. The stream port gates aim 10 ps ahead of the mean,
   so that the port registers' ample input setup pays for part of their
   hold.
+* Trim. At the end of global routing the ``core_clk`` register arrivals
+  at SS are read from the global routes, and every register outside the
+  40 ps window that holds the most of them is moved to a nearby net of
+  its own clock domain, directly or through a BUFx2 SLVT at its pin. A
+  register that cannot move sets the window's top. The trim runs in up to
+  four rounds, and hold is repaired again after each. The window is 10 ps
+  inside the limit because the extracted arrivals spread by up to 13.6 ps
+  more than the global routes' (trial T4).
 * Trunk. The clock nets that drive no register or gate are routed on M6
   and M7, and the leaf nets take the signal layers.
 * Memories and ``ctl_clk``. Each memory is clocked from the tree net whose

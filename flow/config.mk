@@ -122,6 +122,8 @@ export SGE_BALANCE_BUFFER     = BUFx4_ASAP7_75t_L
 # 45.45 ps port skew limit.
 export SGE_GATE_BALANCE_TOLERANCE = 6
 export SGE_STREAM_CLOCK_LEAD      = 10
+# A gate with at most this many registers drives them through one buffer
+export SGE_GATE_DIRECT_SINKS      = 8
 # ctl_clk's balance buffers are of the core tree's threshold flavour, so
 # that its offset from the core mean stays small at FF as well as at SS
 # (release 1.1's LVT buffers: +11.7 ps at SS, -8.8 ps at FF)
@@ -158,8 +160,20 @@ export MAX_ROUTING_LAYER = M7
 
 # More of M2 and M3 kept free for pin access (reason in the script)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
-# Slew repair again once fanout repair has split nets (reason in the script)
+# Slew repair again once fanout repair has split nets, then the clock trim
+# (reasons in the scripts)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
+
+# The window keeps 10 ps of the 50 ps skew limit for extraction. The
+# buffer's delay into one register at SS was measured on trial T4.
+export SGE_CLOCK_TRIM                = $(FLOW_SCRIPTS)/clock_trim.tcl
+export SGE_CLOCK_TRIM_SKEW           = 40
+export SGE_CLOCK_TRIM_MARGIN         = 4
+export SGE_CLOCK_TRIM_REACH          = 15
+export SGE_CLOCK_TRIM_BUFFER         = BUFx2_ASAP7_75t_SL
+export SGE_CLOCK_TRIM_BUFFER_DELAY   = 15
+export SGE_CLOCK_TRIM_BUFFER_PENALTY = 5
+export SGE_CLOCK_TRIM_ROUNDS         = 4
 
 # ----------------------------------------------------------------------------
 # Final report and GDS

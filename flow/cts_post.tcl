@@ -58,6 +58,88 @@ foreach sink $sinks {
 }
 utl::report "Clock pins dropped by the tree builder and joined again: $dropped"
 
+# ----------------------------------------------------------------------------
+# Small gated trees
+# ----------------------------------------------------------------------------
+
+# The tree builder gives every gated net a root buffer and two leaf
+# buffers, however few its registers. In trial T4, 152 of the 272 fine gates
+# clocked eight registers or fewer through 456 BUFx24 SLVT buffers, about
+# 1.3 mW of the clock network's 8.5 mW at TT, and the block's power rose
+# above release 1.1's. Below a gate with at most SGE_GATE_DIRECT_SINKS
+# registers and no gate or memory, the root buffer now drives the
+# registers, and the buffers under it and the dummy loads on their nets
+# are removed. The gate balance below then moves the gate to a later net.
+# With the root buffer removed as well, the static timer's first update
+# in the balance did not end in 15 minutes (trial T8), so it stays.
+set collapsed 0
+set freed     0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set loads [[[$gate findITerm GCLK] getNet] getITerms]
+    if {[llength $loads] != 2} {
+        continue
+    }
+    set root ""
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]
+            && ![string match clkload* [$inst getName]]} {
+            set root $inst
+        }
+    }
+    if {$root eq ""} {
+        continue
+    }
+    set output  [[$root findITerm Y] getNet]
+    set buffers {}
+    set dummies {}
+    set sinks   {}
+    set other   0
+    set pending [list $output]
+    while {[llength $pending]} {
+        set net     [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match clkload* [$inst getName]]} {
+                lappend dummies $inst
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]
+                      && ![string match ICG* [[$inst getMaster] getName]]} {
+                lappend sinks $iterm
+            } else {
+                incr other
+            }
+        }
+    }
+    if {$other || ![llength $buffers] || [llength $sinks] > $::env(SGE_GATE_DIRECT_SINKS)} {
+        continue
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    foreach inst $dummies {
+        odb::dbInst_destroy $inst
+    }
+    foreach inst $buffers {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    incr collapsed
+    incr freed [expr {[llength $buffers] + [llength $dummies]}]
+}
+utl::report "Small gated trees: $collapsed root buffers drive their registers directly, $freed buffers and dummy loads removed"
+
 # Nets of a tree below its root, found through buffers only, so that no
 # clock gate or inversion lies between the port and the net
 proc tree_nets {root} {

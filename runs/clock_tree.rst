@@ -417,3 +417,88 @@ is met by only 0.7 ps in the flow's report, on a ``core_clk`` path, so the
 hold repair margin of the tree stage is not carried to the end. These are
 the next work, on the tree stage: the balance against the extracted
 arrivals, and hold at FF.
+
+4. Sign-off of trial T4
+-----------------------
+
+``signoff run signoff/sge.toml`` ran on T4's final database (6 cores, 55
+minutes, its own output folder). Every check passed but the goals: the
+register skew (0.052008 ns against 0.050) and the power (64.70 mW against
+64.08). Setup was +34.3 ps and hold +2.4 ps at FF, and sign-off's skew,
+mean insertion and ``ctl_clk`` offset equal the own check's, so both
+extractions agree. The clock slew at TT was 47.7 ps (limit 60) and the
+largest port skew 25.7 ps at SS (limit 45.45), on a stream port register.
+
+The power rose by 0.61 mW over release 1.1. Sign-off's instance table
+(``power/instances.tsv``) gives the split of the clock network at TT on the
+workload:
+
+=================================  ===========  ==========  ==========
+Cells                              R17 (1.1)    T4          Difference
+=================================  ===========  ==========  ==========
+Clock buffers (count)              1,831        1,747       -84
+Clock buffers (mW)                 7.440        8.088       +0.648
+Fine and root gates (mW)           0.198        0.279       +0.081
+Dummy loads (mW)                   0.227        0.149       -0.078
+Leakage, whole block (mW)          1.254        1.448       +0.194
+Total (mW)                         64.091       64.700      +0.609
+=================================  ===========  ==========  ==========
+
+Of T4's clock buffers, 1,072 are the tree builder's leaf buffers
+(``clkbuf_*__f_*``, all BUFx24 SLVT, 3.04 mW) and 327 the roots of the
+gated nets (0.98 mW). The tree builder gives every gated net a root and
+two leaf buffers, however few registers it clocks: 152 of the 272 fine
+gates clock eight registers or fewer through three BUFx24 SLVT each, 456
+buffers in all, and about 1.3 mW. The SLVT buffers also carry ten times the
+leakage of the LVT ones. The first cause is removed in section 6.
+
+5. Clock trim at global route
+-----------------------------
+
+The register arrivals of T4 at global route (parasitics from the global
+routes) and on the final database (extracted) were compared register by
+register. The extracted arrival is 14.7 ps lower on average, with 2.3 ps
+of spread (6.5 to 20.1 ps lower), so the order of the registers holds but
+a global-route skew of 46.5 ps grew to 52.0 ps. The outliers were the same
+at both stages:
+
+=====================================================  ===========  =========
+Register                                               Global (ps)  Final (ps)
+=====================================================  ===========  =========
+``gen_stream[7].u_stream.u_fifo.valid`` (earliest)     292.7        277.0
+``gen_stream[6].u_stream.u_fifo.second_valid``         294.2        278.5
+``u_tag_pool.pending[98]``                             296.9        283.0
+``u_response.credit[11]``                              335.9        325.2
+``gen_slice[2].u_slice.u_store.bank_select`` (latest)  339.3        329.0
+=====================================================  ===========  =========
+
+The stream registers are the only registers of their gates and sat alone
+on leaf buffers, and the bank select is the one ungated register among a
+slice gate's, on a trunk leaf 55 um away with no other trunk net within
+14 um. A trim of the clock tree was first run after detailed routing, on
+extracted parasitics, but the detailed router took up the whole block
+again (10% of its first pass in 7.6 minutes), as the revision 2 ECO had
+found, and that run was stopped. The trim (``flow/clock_trim.tcl``) runs
+instead at the end of the global route stage, from ``grt_post.tcl``, in
+rounds on the global routes. It keeps the window of 40 ps that holds the
+most registers, raised to the latest register that cannot move, and moves
+each register outside it to a nearby net of its own clock domain, directly
+or through a new BUFx2 SLVT at the pin (15 ps at SS). Hold is repaired
+again to the flow's margin, and the changed nets are routed globally again.
+
+On T4's tree (trial T7, global route stage run again from T4's tree
+database):
+
+=====  ========  =========  ========  =========  ========  =======  ===========
+Round  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Setup SS  Hold FF  Pins edited
+=====  ========  =========  ========  =========  ========  =======  ===========
+0      292.7     317.3      339.3     46.5       +30.0     +10.0    \-
+1      295.3     317.4      339.3     43.9       +27.3     +10.0    20
+2      295.1     317.5      339.3     44.2       +30.2     +10.0    22
+3      299.7     317.5      339.3     39.6       +30.3     +10.0    5
+=====  ========  =========  ========  =========  ========  =======  ===========
+
+The tag pool's registers need a second round, since the first moves
+their neighbours off the leaf nets they could have joined, and a net takes
+at most two new loads a round. From the comparison above, the same trim
+would give about 45.5 ps on T4's extracted tree.
