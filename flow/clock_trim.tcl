@@ -181,7 +181,7 @@ proc trim_domain {net} {
 # through a new buffer at the pin, with that arrival plus the buffer's
 # delay. Each must land the margin inside the window. Returns the cheapest
 # as {net buffered arrival distance}, or nothing. A net takes at most two
-# new loads a round.
+# new loads a round, and a buffer at the pin counts as none on its own net.
 proc trim_best_way {iterm x y low high} {
     set margin  $::env(SGE_CLOCK_TRIM_MARGIN)
     set reach   [expr {$::env(SGE_CLOCK_TRIM_REACH) * $::trim_units}]
@@ -262,11 +262,9 @@ proc trim_raise_window {arrivals low high round} {
     return [list $low $high]
 }
 
-# Moves the outliers, and returns the count of edits. Every way is chosen
-# before any edit, and the buffers go in before any pin changes net, since
-# the resizer's parasitics stop (EST-0104) on a net whose pins changed
-# since its global route.
-proc trim_edit {arrivals low high round} {
+# The way of each outlier, chosen on the global routes' arrivals before any
+# edit
+proc trim_plan {arrivals low high round} {
     trim_reset
     set plan {}
     dict for {iterm arrival} $arrivals {
@@ -280,10 +278,18 @@ proc trim_edit {arrivals low high round} {
             trim_note [format "round %d: %s at %.1f ps has no net in reach" $round $name $arrival]
             continue
         }
-        dict incr ::trim_taken [lindex $way 0]
+        if {![lindex $way 1] || [lindex $way 0] ne [$iterm getNet]} {
+            dict incr ::trim_taken [lindex $way 0]
+        }
         lappend plan [list $iterm $name $arrival $x $y {*}$way]
     }
+    return $plan
+}
 
+# The buffers go in before any pin changes net, since the resizer's
+# parasitics stop (EST-0104) on a net whose pins changed since its global
+# route
+proc trim_apply {plan round} {
     set cell [lindex [get_lib_cells $::env(SGE_CLOCK_TRIM_BUFFER)] 0]
     set moves {}
     foreach entry $plan {
@@ -385,22 +391,28 @@ for {set round 1} {$round <= $::env(SGE_CLOCK_TRIM_ROUNDS)} {incr round} {
     foreach inst [$::trim_block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    global_route -start_incremental
-    set edits [trim_edit $arrivals $low $high $round]
+    set plan [trim_plan $arrivals $low $high $round]
+
+    # The edits run on placement parasitics, and every net is then routed
+    # globally again. Inside an incremental global route, a round that only
+    # moved pins stopped the route's end (EST-0104) in trial T9.
+    estimate_parasitics -placement
+    set edits [trim_apply $plan $round]
     trim_legalise $masters
-    global_route -end_incremental
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_trim_$round.rpt \
+        {*}$::env(GLOBAL_ROUTE_ARGS)
     estimate_parasitics -global_routing
 
-    # Hold of the moved registers' paths
-    if {[sta::worst_slack_scene fast min] * 1e12 < $::env(HOLD_SLACK_MARGIN)} {
+    # The new global routes cost setup (trial T9: +29.2 to +5.6 ps), and
+    # the moved registers' paths hold, so both are repaired as the stage
+    # repairs them
+    if {[sta::worst_slack_scene slow max] * 1e12 < $::env(SETUP_SLACK_MARGIN)
+        || [sta::worst_slack_scene fast min] * 1e12 < $::env(HOLD_SLACK_MARGIN)} {
         foreach inst [$::trim_block getInsts] {
             dict set masters [$inst getName] [[$inst getMaster] getName]
         }
+        repair_timing_helper
         global_route -start_incremental
-        unset_dont_use HB*_ASAP7*
-        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-            -setup_margin $::env(SETUP_SLACK_MARGIN)
-        set_dont_use HB*_ASAP7*
         trim_legalise $masters
         global_route -end_incremental
         estimate_parasitics -global_routing

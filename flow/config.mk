@@ -173,7 +173,7 @@ export SGE_CLOCK_TRIM_REACH          = 15
 export SGE_CLOCK_TRIM_BUFFER         = BUFx2_ASAP7_75t_SL
 export SGE_CLOCK_TRIM_BUFFER_DELAY   = 15
 export SGE_CLOCK_TRIM_BUFFER_PENALTY = 5
-export SGE_CLOCK_TRIM_ROUNDS         = 4
+export SGE_CLOCK_TRIM_ROUNDS         = 6
 
 # ----------------------------------------------------------------------------
 # Final report and GDS

@@ -502,3 +502,59 @@ The tag pool's registers need a second round, since the first moves
 their neighbours off the leaf nets they could have joined, and a net takes
 at most two new loads a round. From the comparison above, the same trim
 would give about 45.5 ps on T4's extracted tree.
+
+6. Trial T9: small gated trees and the trim
+-------------------------------------------
+
+T9 is the flow of this record's last commit: T4's tree with the small
+gated trees on their root buffer (section 4) and the trim at global route
+(section 5). It started from T4's placed database. Its tree stage ran on
+8 threads and the later stages on 12, the thread count of the release
+runs.
+
+Trial T8 had removed the root buffer of the small trees as well, so that
+each of the 153 gates drove its registers itself. The first timing update
+of the gate balance then ran for 15 minutes in the static timer's
+reconvergence pessimism removal (a stack sample showed
+``CheckCrpr::findCrpr`` under ``wnsTnsPreamble``) and the run was stopped.
+With the root buffer kept, the tree stage took its usual time.
+
+=============================  ==========  ==========
+After the tree, SS             T4          T9
+=============================  ==========  ==========
+Mean (ps)                      325.8       324.0
+Skew (ps)                      43.8        43.8
+ctl_clk offset, SS (ps)        -2.6        -0.8
+ctl_clk offset, FF (ps)        -12.1       -10.8
+Buffers and loads removed      \-          310
+Gates balanced, first round    56          63
+=============================  ==========  ==========
+
+The trim's first versions met two faults of the incremental global
+route. Edits inside ``global_route -start_incremental`` and
+``-end_incremental`` stopped the stage with ``EST-0104`` (inconsistent
+parasitics state) in the second round of T9, a round that only moved
+pins, and did so again with placement parasitics during the edits. Arrivals
+read after the switch to placement parasitics no longer matched the
+window, and a round found no way for any register. The trim now chooses
+every way on the global routes' arrivals, makes the edits on placement
+parasitics, and routes every net globally again. That cost setup
+(+29.2 to +5.6 ps at global route), so setup and hold are then repaired
+as the stage repairs them, with an incremental route of the moved cells.
+
+The trim of T9 at global route, with the figures of its report
+(``5_1_grt_clock_trim.rpt``):
+
+=====  ========  =========  ========  =========  ========  =======  ===========
+Round  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Setup SS  Hold FF  Pins edited
+=====  ========  =========  ========  =========  ========  =======  ===========
+0      293.0     315.7      335.0     42.1       +29.2     +10.1    \-
+1      294.7     315.8      337.3     42.6       +30.3     +10.0    13
+2      297.5     315.9      336.9     39.4       +30.0     +10.1    30
+=====  ========  =========  ========  =========  ========  =======  ===========
+
+The latest registers are a stream FIFO's data registers (stream 15) on a
+leaf with no earlier net in reach, and the earliest a slice's product
+registers below a small gate. The detailed route of T9 runs on 12 threads
+and had not ended when this record was written, so T9 has no
+extracted figure, no sign-off run and no power figure yet.

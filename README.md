@@ -34,14 +34,20 @@ GDS of release 1.0.1 (run R13).
 Release 1.2, which rebuilds the core clock tree for margin (block
 specification, section 6.5), is **in progress and not signed off**. The
 flow of this commit builds the new tree: SLVT tree buffers and fine gates,
-each gate and delay chain balanced to the mean arrival by tree net, and
-the trunk on M6 and M7. Its trial T4 (runs/clock_tree.rst, section 3) was
-routed with no violation and, in the flow's final report, has 302.6 ps of
-mean register insertion (limit 330 ps, release 1.1 405.4 ps), 52.0 ps of
-skew at SS (limit 50 ps, open, 90.7 ps in 1.1), setup +34.3 ps at SS and
-hold +0.7 ps at FF. Sign-off has not run on it, and revision 2 has not been
-applied to it; both are listed in signoff/pending. The release 1.1 figures
-below come from release 1.1's own commit, 6b02f7c.
+each gate and delay chain balanced to the mean arrival by tree net, small
+gated trees on a single buffer, the trunk on M6 and M7, and a trim of the
+register skew at the end of global routing. Trial T4 (the tree without the
+last two steps) was routed and signed off with `signoff run` on its own:
+every check passed but two goals, the register skew at SS (52.0 ps against
+50 ps; release 1.1 90.7 ps) and the power at TT (64.70 mW against 64.08
+mW; release 1.1 64.09 mW), with setup +34.3 ps at SS, hold +2.4 ps at FF
+and 302.6 ps of mean insertion (limit 330 ps, release 1.1 405.4 ps)
+(runs/clock_tree.rst, sections 3 and 4). The two later steps answer those
+misses. Trial T9, the flow of this commit, reached 39.4 ps of skew at
+global route with setup +30 ps there, and its detailed route had not ended
+when this commit was made (section 6). Revision 2 has not been applied to
+a release 1.2 base. The open items are listed in signoff/pending. The
+release 1.1 figures below come from release 1.1's own commit, 6b02f7c.
 
 Release 1.1 (revision 2) is **declared on commit 6b02f7c, runs R16 and
 R17**: `make signoff SIGNOFF_ARGS=--record NUM_CORES=12` from a clean
