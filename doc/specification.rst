@@ -597,7 +597,8 @@ release 1.2 the core tree is built as follows.
   40 ps window that holds the most of them is moved to a nearby net of
   its own clock domain, directly or through a BUFx2 SLVT at its pin. A
   register that cannot move sets the window's top. The trim runs in up to
-  four rounds, and hold is repaired again after each. The window is 10 ps
+  six rounds. After each, every net is routed globally again, and setup
+  and hold are repaired to the stage's margins. The window is 10 ps
   inside the limit because the extracted arrivals spread by up to 13.6 ps
   more than the global routes' (trial T4).
 * Trunk. The clock nets that drive no register or gate are routed on M6
