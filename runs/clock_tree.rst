@@ -555,6 +555,27 @@ Round  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Setup SS  Hold FF  Pins edited
 
 The latest registers are a stream FIFO's data registers (stream 15) on a
 leaf with no earlier net in reach, and the earliest a slice's product
-registers below a small gate. The detailed route of T9 runs on 12 threads
-and had not ended when this record was written, so T9 has no
-extracted figure, no sign-off run and no power figure yet.
+registers below a small gate. T9 was then routed on 12 threads (0
+violations) and taken through the final stage. The figures below are the
+flow's final report and ``make check-clock`` on the final database with
+its SPEF. Sign-off was not run on T9, so its power is not measured.
+
+============================  ===========  ===========  ===========
+Figure                        R17 (1.1)    T4           T9
+============================  ===========  ===========  ===========
+Register skew, SS             90.7 ps      52.0 ps      41.0 ps
+Mean register insertion, SS   405.4 ps     302.6 ps     301.2 ps
+Register skew, FF             60.4 ps      39.9 ps      31.3 ps
+Mean register insertion, FF   254.4 ps     203.8 ps     202.8 ps
+ctl_clk offset, SS            +11.7 ps     +14.2 ps     +15.2 ps
+ctl_clk offset, FF            -8.8 ps      +1.8 ps      +2.4 ps
+Setup, SS (flow)              +1.9 ps (s)  +34.3 ps     +31.7 ps
+Hold, FF (flow)               +4.1 ps (s)  +0.7 ps      +0.5 ps
+============================  ===========  ===========  ===========
+
+The check passes on T9 (``CHECK core_clk_skew_ps 41.0 50 PASS``), 9 ps
+inside the limit, and the trim's global-route window of 40 ps ended 1.6 ps
+wider once extracted. Hold at FF is again thin in the flow's report, on a
+``core_clk`` path; on T4 sign-off read +2.4 ps where the flow read +0.7
+ps. T9's sign-off (power, hold, the goals), its hold cell count and
+revision 2 on its database are the next work.

@@ -43,9 +43,11 @@ every check passed but two goals, the register skew at SS (52.0 ps against
 mW; release 1.1 64.09 mW), with setup +34.3 ps at SS, hold +2.4 ps at FF
 and 302.6 ps of mean insertion (limit 330 ps, release 1.1 405.4 ps)
 (runs/clock_tree.rst, sections 3 and 4). The two later steps answer those
-misses. Trial T9, the flow of this commit, reached 39.4 ps of skew at
-global route with setup +30 ps there, and its detailed route had not ended
-when this commit was made (section 6). Revision 2 has not been applied to
+misses. Trial T9, the flow of this commit, was routed with no violation
+and, on its final database, has 41.0 ps of skew and 301.2 ps of mean
+insertion at SS in `make check-clock`, with setup +31.7 ps at SS and hold
++0.5 ps at FF in the flow's report (section 6). Sign-off has not run on
+T9, so its power is not measured. Revision 2 has not been applied to
 a release 1.2 base. The open items are listed in signoff/pending. The
 release 1.1 figures below come from release 1.1's own commit, 6b02f7c.
 
