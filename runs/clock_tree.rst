@@ -577,5 +577,14 @@ The check passes on T9 (``CHECK core_clk_skew_ps 41.0 50 PASS``), 9 ps
 inside the limit, and the trim's global-route window of 40 ps ended 1.6 ps
 wider once extracted. Hold at FF is again thin in the flow's report, on a
 ``core_clk`` path; on T4 sign-off read +2.4 ps where the flow read +0.7
-ps. T9's sign-off (power, hold, the goals), its hold cell count and
-revision 2 on its database are the next work.
+ps.
+
+``signoff run signoff/sge.toml --only power,goals`` on T9 gave 64.538 mW
+at TT on the workload, still over the goal of 64.08 mW (T4 64.700 mW). The
+clock group fell from 8.516 to 8.346 mW and the clock buffers from 1,747
+(8.088 mW) to 1,470 (7.917 mW), with leakage 1.406 mW (T4 1.448). The 277
+buffers taken out of the small trees drove a register or two each and
+saved 0.17 mW, not the 0.9 mW that the average buffer's share had
+suggested. The SLVT flavour and the size of the leaf buffers remain the
+larger part of the rise over release 1.1. The rest of T9's sign-off, its
+hold cell count and revision 2 on its database are the next work.

@@ -46,8 +46,9 @@ and 302.6 ps of mean insertion (limit 330 ps, release 1.1 405.4 ps)
 misses. Trial T9, the flow of this commit, was routed with no violation
 and, on its final database, has 41.0 ps of skew and 301.2 ps of mean
 insertion at SS in `make check-clock`, with setup +31.7 ps at SS and hold
-+0.5 ps at FF in the flow's report (section 6). Sign-off has not run on
-T9, so its power is not measured. Revision 2 has not been applied to
++0.5 ps at FF in the flow's report (section 6). Its power at TT, from
+`signoff run --only power,goals`, is 64.54 mW, still over the goal, and the
+rest of its sign-off has not run. Revision 2 has not been applied to
 a release 1.2 base. The open items are listed in signoff/pending. The
 release 1.1 figures below come from release 1.1's own commit, 6b02f7c.
 
