@@ -587,8 +587,8 @@ release 1.2 the core tree is built as follows.
   and two leaf buffers. Below a gate that clocks at most eight registers
   and no gate or memory, the root buffer drives the registers itself, and
   the other buffers and their dummy loads are removed. In trial T4's tree
-  this applied to 152 of the 272 fine gates and about 300 BUFx24 SLVT
-  buffers, which held 0.9 mW of the clock network's power at TT.
+  this applied to 153 gates and about 300 BUFx24 SLVT buffers, and
+  saved 0.17 mW at TT (trial T9).
 * Stream port registers. The stream port gates aim 10 ps ahead of the mean,
   so that the port registers' ample input setup pays for part of their
   hold.

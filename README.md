@@ -42,8 +42,8 @@ every check passed but two goals, the register skew at SS (52.0 ps against
 50 ps; release 1.1 90.7 ps) and the power at TT (64.70 mW against 64.08
 mW; release 1.1 64.09 mW), with setup +34.3 ps at SS, hold +2.4 ps at FF
 and 302.6 ps of mean insertion (limit 330 ps, release 1.1 405.4 ps)
-(runs/clock_tree.rst, sections 3 and 4). The two later steps answer those
-misses. Trial T9, the flow of this commit, was routed with no violation
+(runs/clock_tree.rst, sections 3 and 4). The two later steps were added for
+those misses. Trial T9, the flow of this commit, was routed with no violation
 and, on its final database, has 41.0 ps of skew and 301.2 ps of mean
 insertion at SS in `make check-clock`, with setup +31.7 ps at SS and hold
 +0.5 ps at FF in the flow's report (section 6). Its power at TT, from
