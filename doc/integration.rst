@@ -138,20 +138,24 @@ domain. The rules of each domain are listed below.
 ==============  ========  ===============================================  ==================
 Pin             Clock     Logic and ports                                  Pin timing
 ==============  ========  ===============================================  ==================
-``core_rst_n``  core_clk  The logic enters and leaves reset at the fourth  At most 1,818 ps
-                          edge that samples the pin low or high. The       (two periods) to
-                          port handshakes are in reset one cycle longer    the first stage,
-                          on each side. The AXI readies are low from the   no hold check
-                          control edge at or before the one at which the
-                          core logic enters reset until at least one
-                          control cycle after it leaves
+``core_rst_n``  core_clk  The logic enters reset at the fourth edge        At most 1,818 ps
+                          counted from the first that samples the pin      (two periods) to
+                          low, and leaves it at the fourth edge that       the first stage,
+                          samples the pin high. The port handshakes are    no hold check
+                          in reset from the cycle before the logic's
+                          first reset cycle to the cycle after its last.
+                          The AXI readies are low from the control edge
+                          at or before the one at which the core logic
+                          enters reset until at least one control cycle
+                          after it leaves
 ``ctl_rst_n``   ctl_clk   As above on ``ctl_clk``. Clears ``CTRL.ENABLE``  At most 3,636 ps
                           and the AXI slave, and aborts an access in       (two periods), no
                           progress                                         hold check
 ==============  ========  ===============================================  ==================
 
-A low level that no rising edge of the domain's clock samples is missed.
-The resets must be used as follows.
+A low level that one or more rising edges of the domain's clock sample is a
+reset, and a low level that no rising edge samples is missed. The resets
+must be used as follows.
 
 * Reset both domains together at power-up.
 * A core reset alone must be given to the row fetchers, the vector buffer and

@@ -122,8 +122,9 @@ one marker per phase, and the block emits nothing for markers.
 
 Nonzeros of one phase with the same column, from any streams, share one
 vector request. A column is split over two or more requests only when a
-waiter slice runs short of entries, which happens for a column with more
-nonzeros than the waiter pool can hold.
+waiter slice runs short of entries, which can happen to a column of any
+length while the waiters of other tags hold its due slice, and always
+happens to a column longer than the pool.
 
 3.3 Vector requests and responses
 ---------------------------------
@@ -186,7 +187,11 @@ ignored with ``OKAY``. Writes honour ``wstrb`` per byte.
 
 The registers are 32 bits wide at word addresses. Status, error and counter
 registers live in the core domain and are read as levels. ``CTRL`` lives in
-the control domain. Counters wrap at 2^32.
+the control domain. Counters wrap at 2^32. Every counter reaches its
+register two core cycles after its event (a transfer, for
+``REQUEST_COUNT`` and ``PRODUCT_COUNT``, and the drop, one cycle after the
+response reaches its FIFO head, for ``DROP_COUNT``), so a read returns every
+event at least two core edges before the edge that accepts its address.
 
 ==========  ===================  =====  ============  ========  ==============================================
 Address     Name                 Type   Reset         Revision  Content
@@ -208,6 +213,7 @@ Address     Name                 Type   Reset         Revision  Content
                                                                 free tag (section 4.1)
 ==========  ===================  =====  ============  ========  ==============================================
 
+Bits that the table does not name read 0, and writes to them are ignored.
 In revision 1 the address 0x028 is outside the register map. In both
 revisions 0x02C and every other address that is not listed above is outside
 it.
@@ -216,13 +222,18 @@ it.
 the marker of the newest phase that any stream has started, and a stream that
 has already passed that marker stops at once. The phase completes and the
 core drains. ``DRAINED`` is 1 when ``ENABLE`` is low in the core, every
-stream is stopped, and no beat, tag, request, waiter or product is left in
-the block. ``STOPPED`` is 1 when ``ENABLE`` is low in the core and every
-stream is stopped.
+stream is stopped, and no stream or response beat, tag, request, waiter or
+product is left in the block. A read accepted after one that returned
+``DRAINED`` = 1 finds every counter and ``ERROR`` complete. ``STOPPED`` is 1
+when ``ENABLE`` is low in the core and every stream is stopped.
+``ENABLED`` follows ``CTRL.ENABLE`` one core cycle after the write response
+rises, so a read accepted after the response sees it.
 
 Writing 1 to ``ERROR.STALE_RESPONSE`` clears it. The clear is a command from
-the control domain that the core sees exactly once. A drop in the same cycle
-as the clear leaves the bit set.
+the control domain that the core sees exactly once. It clears the drop of a
+stale response that was transferred three or more core edges before the edge
+at which the write's ``bvalid`` rises, and a stale response transferred later
+leaves the bit set, when the other response port does not delay the drop.
 
 4.1 Tag-stall counter
 ---------------------
@@ -266,9 +277,8 @@ those cycles are not counted. Tags run out when many short columns wait
 for their responses. An idle block counts nothing, because the pool then
 has free tags.
 
-A counted cycle reaches the register two core cycles late, as a nonzero
-reaches ``NZ_COUNT``. A read returns every counted cycle that ended at least
-two core edges before the edge that accepts its address.
+A counted cycle reaches the register with the lag of every counter
+(section 4).
 
 5. Resets
 =========
@@ -280,9 +290,10 @@ The resets are asynchronous at the ports and are synchronized in each
 domain. While a domain is in reset its readies are low, and ``vreq_valid``,
 ``prod_valid``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. No port
 accepts a transfer in any cycle in which the logic behind it is in reset.
-The core logic leaves reset at the fourth ``core_clk`` edge that samples
-``core_rst_n`` high, so the cycle after that edge is its first cycle out of
-reset. The stream and response readies can rise two cycles later at the
+A low level that one or more edges sample is a reset. The logic enters
+reset at the fourth edge counted from the first that samples the pin low,
+and leaves it at the fourth edge that samples the pin high, so for the core
+the cycle after that edge is its first cycle out of reset. The stream and response readies can rise two cycles later at the
 earliest. After reset ``ENABLE`` is 0, so the streams stay
 stopped until software sets it.
 

@@ -345,7 +345,9 @@ SLICES   Nonzeros per 1000 cycles    Limit
 =======  ==========================  =============================================
 
 The block is built with 4 slices. The 3-slice rate on long columns is an
-open item.
+open item. The rate holds with the products spread over the four outputs.
+An output passes at most one product a cycle, so a workload whose products
+all go to one output runs below it.
 
 3.7 Rate budget
 ---------------
@@ -520,9 +522,9 @@ Paths between them are ordinary synchronous paths of one core period.
 Each reset port passes a synchronizer of three flip-flops in its own domain,
 followed by three delay stages, and then acts as a synchronous reset. The
 domain's logic is in reset while stage 4 is low. The port handshake
-registers are in reset while stage 3 or stage 5 is low, so they enter reset
-one cycle before the logic and leave one cycle after it. Stage 1 drives
-stage 2 and nothing else.
+registers are in reset while stage 3, 4 or 5 is low, so they enter reset
+one cycle before the logic and leave one cycle after it, also for a pulse
+that only one edge samples. Stage 1 drives stage 2 and nothing else.
 
 In the control domain the AXI ready registers are also held low while any
 of the core domain's stages 2 to 6 is low. Stage 2 falls two core cycles

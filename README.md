@@ -98,7 +98,7 @@ record of both.
 | Cells added by the ECO (goal) | at most 509 (1% of 50,931) | 280, none removed, resized or moved | \- |
 | Nets rerouted by the ECO (goal) | at most 2,454 (5% of 49,083) | 501 (1.02%) | \- |
 | Frozen design (ports, pins, pin order, outline, placement, clock tree, logic) | unchanged but the listed exceptions | 0 changes outside 35 clock-tree and 68 logic exceptions | \- |
-| Sustained rate (FIGURE sustained_nz_per_kcycle) | at least 1000 | 1000 (RTL bench) | 1000 |
+| Sustained rate, products spread over the four outputs (FIGURE sustained_nz_per_kcycle) | at least 1000 | 1000 (RTL bench) | 1000 |
 | First-product latency (FIGURE response_latency_cycles) | at most 8 | 8 (RTL bench) | 8 |
 | Die area (goal) | at most 18,208 um2 | 18,208 um2, 106.704 x 170.64 um | 18,208 um2 |
 | Setup, SS 0.63 V 100 C, 5% OCV | 0 ps | +1.87 ps | +1.92 ps |
