@@ -69,7 +69,8 @@ check-floorplan-fail:
 CI_JOBS           = 11
 CI_SOURCE_CHECKS  = mutants bench coverage check-own-fail workload check-reset check-gates \
                     eco-source-checks bench-exit
-CI_PLACED_CHECKS  = early check-waiter-path check-chains-fail check-floorplan-fail check-vt check-floorplan
+CI_PLACED_CHECKS  = early check-waiter-path check-chains-fail check-floorplan-fail check-vt check-floorplan \
+                    check-memory-paths check-memory-paths-fail
 
 .PHONY: ci-placed eco-source-checks
 

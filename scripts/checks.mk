@@ -17,9 +17,10 @@ OPENROAD_CHECK = openroad -no_init -no_splash -exit
 CASES          = tests/cases
 
 .PHONY: checks check-waiter-path check-idle-power check-vt check-reset check-gates check-scan check-scan-case check-clock \
-        check-own-fail
+        check-own-fail check-memory-paths check-memory-paths-fail
 
-checks: check-waiter-path check-vt check-reset check-gates check-scan check-idle-power check-clock
+checks: check-waiter-path check-vt check-reset check-gates check-scan check-idle-power check-clock \
+        check-memory-paths
 
 # ----------------------------------------------------------------------------
 # Checks on the design
@@ -39,6 +40,14 @@ check-clock: macros
 	for corner in SS FF; do \
 	    CLOCK_DB=$(CHECK_DB) CLOCK_SPEF=$(CHECK_SPEF) CLOCK_CORNER=$$corner \
 	        CLOCK_TABLE=$(CHECKS_DIR)/clock_targets_$$corner.rst $(OPENROAD_CHECK) scripts/clock_targets.tcl || exit 1; \
+	done
+
+# Worst slack of the paths that start or end at a memory, at SS and FF, as
+# constrained and with the memories scaled like the kit's cells
+check-memory-paths: macros
+	for corner in SS FF; do \
+	    MEMORY_DB=$(CHECK_DB) MEMORY_SPEF=$(CHECK_SPEF) MEMORY_CORNER=$$corner \
+	        MEMORY_TABLE=$(CHECKS_DIR)/memory_paths_$$corner.rst $(OPENROAD_CHECK) scripts/memory_paths.tcl || exit 1; \
 	done
 
 check-vt: macros
@@ -88,6 +97,11 @@ check-own-fail: macros
 	    --patch $(CASES)/gate_sim/pool_gate_open.patch)
 	$(call expect_failure,scan_sim,scripts/scan_sim $(CASES)/scan/sge_scan.v $(CASES)/scan/chains_bad.txt \
 	    --build $(CHECKS_DIR)/own-fail/scan)
+
+# Constraints without clocks leave every memory path unconstrained
+check-memory-paths-fail: macros
+	$(call expect_failure,memory_paths,MEMORY_DB=$(CHECK_DB) MEMORY_SDC=$(CASES)/memory_paths/unclocked.sdc \
+	    MEMORY_TABLE=$(CHECKS_DIR)/own-fail/memory_paths.rst $(OPENROAD_CHECK) scripts/memory_paths.tcl)
 
 # ----------------------------------------------------------------------------
 # Scan chains on a crossed domain
