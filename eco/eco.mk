@@ -96,16 +96,29 @@ eco-route-check:
 	    ECO_EDITED=eco_3_route.odb ECO_ROUTE_FROM=check ECO_ROUTE_STOP= ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES)
 
 # Extraction, final reports and GDS as the flow's final stage makes them,
-# one goal at a time, since the GDS is streamed from the report's DEF
+# one goal at a time, since the GDS is streamed from the report's DEF. The
+# record of tapped paths (eco_tapped_paths.txt) is read from the extracted
+# database.
 eco-final:
 	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-6_final.sdc
 	$(ECO_ORFS) do-gds
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_taps.tcl) RUN_LOG_NAME_STEM=eco_4_taps
 
 eco: eco-synth
 	$(MAKE) --no-print-directory eco-edit
 	$(MAKE) --no-print-directory eco-route
 	$(MAKE) --no-print-directory eco-final
+
+# The untouched base in the route session's settings: the settings against
+# the routing stage's, a global route against its guides, and the router's
+# check of its wires in strips (design review, DR31)
+ECO_NO_CHANGE_STRIPS ?= 8
+
+.PHONY: eco-no-change
+eco-no-change:
+	$(ECO_ORFS) FLOW_VARIANT=no_change run RUN_SCRIPT=$(abspath eco/eco_no_change.tcl) \
+	    RUN_LOG_NAME_STEM=eco_no_change ECO_NO_CHANGE_STRIPS=$(ECO_NO_CHANGE_STRIPS)
 
 # ----------------------------------------------------------------------------
 # Hand-off views of release 1.1, from the ECO database

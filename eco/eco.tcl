@@ -5,12 +5,18 @@
 package require json
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source /opt/signoff/sdc.tcl
 source $::env(ECO_SCRIPTS)/eco_lib.tcl
 
-set ::tap_slack_ps   20.0
-set ::tap_buffer     BUFx2_ASAP7_75t_R
-set ::clock_buffer   BUFx8_ASAP7_75t_L
-set ::patch_flavour  ASAP7_75t_R
+# The base is repaired to +20 ps, so a new load on a path at +24 ps could
+# end it under that, and no existing cell may be upsized. Sources under
+# 40 ps are tapped (design review, section 4, DR26).
+set ::tap_slack_ps        40.0
+set ::tap_buffer          BUFx2_ASAP7_75t_R
+set ::clock_buffer        BUFx8_ASAP7_75t_L
+set ::gate_clock_buffer   BUFx2_ASAP7_75t_SL
+set ::clock_tolerance_ps  6.0
+set ::patch_flavour       ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Start: the routed database of the frozen design
@@ -29,6 +35,7 @@ eco_step start {
         read_spef -corner $corner $::env(ECO_BASE)/6_final.spef
     }
     set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
     set_dont_use $::env(DONT_USE_CELLS)
     set ::block [ord::get_db_block]
     set ::db    [ord::get_db]
@@ -153,21 +160,17 @@ eco_step place {
 # Clocks
 # ----------------------------------------------------------------------------
 
-# The event register and the new gate each join the nearest core_clk net
-# whose path to the root passes buffers only and that clocks registers.
-# The gated clock gets one buffer. A gate leaf (the nets that feed the
-# other clock gates) would clock the counter about 140 ps before the event
-# register at SS, which cost that much setup on the event's path into the
-# counter and brought hold delay cells onto its read path (runs/eco.rst).
+# The event register joins the nearest core_clk net whose path to the root
+# passes buffers only and that clocks registers. A net that feeds only
+# other clock gates would clock it about 140 ps early at SS, which cost
+# that much setup on the event's path into the counter (runs/eco.rst).
 eco_step clock {
     set event_flop [eco_find_inst "u_coalesce.tag_stall\$*"]
     eco_connect $event_flop CLK [eco_clock_leaf $event_flop flop]
 
-    set gate [eco_find_inst "u_ctrl.u_stall_gate.*"]
-    eco_connect $gate CLK [eco_clock_leaf $gate flop]
-
-    # The flops that the patched netlist clocks from the new gate
-    set gated [[$gate findITerm GCLK] getNet]
+    # Counter flops behind the new gate and one buffer
+    set gate   [eco_find_inst "u_ctrl.u_stall_gate.*"]
+    set gated  [[$gate findITerm GCLK] getNet]
     set buffer [eco_new_inst $::clock_buffer eco_stall_clock_buffer]
     set leaf   [eco_new_net eco_stall_clock_leaf]
     [$buffer findITerm A] connect $gated
@@ -186,6 +189,47 @@ eco_step clock {
     $gated setSigType CLOCK
     eco_place_between $buffer [concat [list [$gate findITerm GCLK]] $sinks]
     eco_legalize
+
+    # The gate joins the tree net that puts the counter flops at the mean
+    # register arrival, so that they are not the latest sinks of the tree
+    # (design review, DR29), or at the event register's arrival where that
+    # is later, so that the counter is never clocked before the event it
+    # counts (DR21). On trial T4's base every buffer-only register net
+    # arrives 10 to 18 ps after the mean at SS, and with the counter at the
+    # mean the event's path into it kept 13.9 ps of setup after routing.
+    eco_connect $gate CLK [eco_clock_leaf $gate flop]
+    set target [expr {max([mean_clock_arrival core_clk slow], [eco_clock_arrival [$event_flop findITerm CLK]])}]
+    set error [eco_balance_clock [$gate findITerm CLK] $sinks $target]
+    set trunk [list $gated]
+    set top   [$gate findITerm CLK]
+
+    # Where no tree net near the gate arrives late enough, as on trial T4's
+    # base, the gate takes its clock through a buffer of its own
+    if {$error < -$::clock_tolerance_ps} {
+        set input [eco_new_inst $::gate_clock_buffer eco_stall_gate_clock_buffer]
+        set net   [eco_new_net eco_stall_gate_clock]
+        $net setSigType CLOCK
+        [$input findITerm A] connect [[$gate findITerm CLK] getNet]
+        [$input findITerm Y] connect $net
+        eco_connect $gate CLK $net
+        eco_place_between $input [list [$gate findITerm CLK]]
+        eco_legalize
+        eco_balance_clock [$input findITerm A] $sinks $target
+        lappend trunk $net
+        set top [$input findITerm A]
+    }
+
+    # New nets that drive buffers and gates alone take the non-default rule
+    # of the tree's trunk
+    set rule [eco_rule_above [$top getNet]]
+    foreach net $trunk {
+        if {$rule eq ""} {
+            eco_note "clock: no non-default rule above [$net getName], which keeps the default"
+        } else {
+            $net setNonDefaultRule $rule
+            eco_note "clock: [$net getName] takes rule [$rule getName]"
+        }
+    }
     eco_note "clock: [llength $sinks] counter flops on [$leaf getName] behind [$buffer getName]"
 }
 

@@ -9,6 +9,9 @@ set ::eco_rewired  {}
 set ::eco_log      {}
 set ::eco_source_cache [dict create]
 set ::eco_clocks   {}
+set ::eco_tap_of   [dict create]
+set ::eco_tap_nets [dict create]
+set ::eco_tapped   [dict create]
 
 # ----------------------------------------------------------------------------
 # Steps and records
@@ -65,6 +68,123 @@ proc eco_record_base {} {
     eco_note [format "base: %d instances, %d nets, setup %.1f ps, hold %.1f ps" \
         [dict size $::base_masters] [dict size $::base_pins] \
         [expr {$::base_setup * 1e12}] [expr {$::base_hold * 1e12}]]
+
+    # Setup slack of every net in the base, for the record of tapped paths
+    set ::base_slack [dict create]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set ::base_slack [$net getName] [eco_net_slack $net]
+        }
+    }
+
+    eco_write_routing_settings $::env(RESULTS_DIR)/eco_base_routing.txt
+}
+
+# ----------------------------------------------------------------------------
+# Routing settings
+# ----------------------------------------------------------------------------
+
+# What the routing stage left in the database: layer ranges, layer
+# adjustments and the non-default rule of each net
+proc eco_routing_settings {} {
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    set settings [dict create]
+    dict set settings layers       [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer]]
+    dict set settings clock_layers [list [$block getMinLayerForClock] [$block getMaxLayerForClock]]
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING"} {
+            dict set settings adjustment [$layer getName] [format %.3f [$layer getLayerAdjustment]]
+        }
+    }
+    dict set settings rules [dict create]
+    dict set settings trunk {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            dict set settings rules [$net getName] [$rule getName]
+        }
+        if {[eco_trunk_net $net]} {
+            dict lappend settings trunk [$net getName]
+        }
+    }
+    return $settings
+}
+
+proc eco_write_routing_settings {file} {
+    set handle [open $file w]
+    puts $handle [eco_routing_settings]
+    close $handle
+}
+
+# Clock nets that drive only buffers and gates, the tree's trunk
+proc eco_trunk_net {net} {
+    if {[$net getSigType] ne "CLOCK"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set name [[[$iterm getInst] getMaster] getName]
+        if {![string match BUF* $name] && ![string match ICG* $name]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The session's settings against the base's record. Every base net keeps
+# its rule, and a new trunk net must carry a rule when the base's trunk
+# nets do. Returns the differences.
+proc eco_compare_routing_settings {file} {
+    if {![file readable $file]} {
+        return [list "no record of the base's routing settings in $file"]
+    }
+    set handle [open $file]
+    set base [read $handle]
+    close $handle
+    set here [eco_routing_settings]
+    set problems {}
+    foreach key {layers clock_layers adjustment} {
+        if {![dict exists $base $key]} {
+            lappend problems "the record holds no $key"
+        } elseif {[dict get $base $key] ne [dict get $here $key]} {
+            lappend problems "$key [dict get $here $key], the base's [dict get $base $key]"
+        }
+    }
+    set base_rules [expr {[dict exists $base rules] ? [dict get $base rules] : {}}]
+    set here_rules [dict get $here rules]
+    dict for {net rule} $base_rules {
+        if {![dict exists $here_rules $net]} {
+            lappend problems "$net has lost its rule $rule"
+        } elseif {[dict get $here_rules $net] ne $rule} {
+            lappend problems "$net has rule [dict get $here_rules $net], the base's $rule"
+        }
+    }
+    set base_trunk [dict create]
+    set trunk_rules 0
+    foreach name [expr {[dict exists $base trunk] ? [dict get $base trunk] : {}}] {
+        dict set base_trunk $name 1
+        if {[dict exists $base_rules $name]} {
+            incr trunk_rules
+        }
+    }
+    set added {}
+    foreach name [dict get $here trunk] {
+        if {[dict exists $base_trunk $name]} {
+            continue
+        }
+        if {[dict exists $here_rules $name]} {
+            lappend added "$name [dict get $here_rules $name]"
+        } elseif {$trunk_rules} {
+            lappend problems "new trunk net $name has no rule"
+        }
+    }
+    set ::eco_settings_summary [format "layers %s, clock layers %s, %d nets with rules, new trunk nets with rules: %s" \
+        [join [dict get $here layers] -] [join [dict get $here clock_layers] -] \
+        [dict size $here_rules] [expr {[llength $added] ? [join $added {, }] : "none"}]]
+    return $problems
 }
 
 # ----------------------------------------------------------------------------
@@ -281,7 +401,9 @@ proc eco_gate {type pins name} {
 }
 
 # The source net that a new load of a group joins. A source with under
-# $::tap_slack_ps of setup slack is tapped through a buffer of its own.
+# $::tap_slack_ps of setup slack is tapped through a buffer of its own,
+# which every group shares, and the choice is made once for each source.
+# A tap is never a source itself, so no tap drives another.
 proc eco_source {net anchor} {
     set key [list [$net getName] $anchor]
     if {[dict exists $::eco_source_cache $key]} {
@@ -296,7 +418,7 @@ proc eco_source {net anchor} {
     set best_distance 1e18
     foreach candidate $candidates {
         set driver [eco_net_driver $candidate]
-        if {$driver eq ""} {
+        if {$driver eq "" || [dict exists $::eco_tap_nets [$candidate getName]]} {
             continue
         }
         set distance [eco_distance [eco_location [$driver getInst]] $anchor]
@@ -308,15 +430,28 @@ proc eco_source {net anchor} {
     if {$best eq ""} {
         set best $net
     }
-    set slack [eco_net_slack $best]
     set chosen $best
-    if {$slack < $::tap_slack_ps} {
-        set name eco_tap_[llength $::eco_taps]
-        set buffer [eco_new_inst $::tap_buffer $name]
-        set chosen [eco_new_net ${name}_net]
-        eco_connect $buffer A $best
-        eco_connect $buffer Y $chosen
-        lappend ::eco_taps [list [$best getName] $slack $name]
+    set source [$best getName]
+    if {[dict exists $::eco_tap_of $source]} {
+        set chosen [dict get $::eco_tap_of $source]
+    } elseif {![dict exists $::eco_tapped $source]} {
+        set slack [eco_net_slack $best]
+        set name -
+        if {$slack < $::tap_slack_ps} {
+            set name eco_tap_[dict size $::eco_tap_of]
+            set buffer [eco_new_inst $::tap_buffer $name]
+            set chosen [eco_new_net ${name}_net]
+            eco_connect $buffer A $best
+            eco_connect $buffer Y $chosen
+            dict set ::eco_tap_of $source $chosen
+            dict set ::eco_tap_nets [$chosen getName] 1
+        }
+        set base_slack ""
+        if {[dict exists $::base_slack $source]} {
+            set base_slack [dict get $::base_slack $source]
+        }
+        lappend ::eco_taps [list $source $slack $name $base_slack]
+        dict set ::eco_tapped $source 1
     }
     dict set ::eco_source_cache $key $chosen
     return $chosen
@@ -715,7 +850,7 @@ proc eco_clock_leaf {inst kind} {
     set best ""
     set best_distance 1e18
     foreach net [$::block getNets] {
-        if {![string match clknet* [$net getName]]} {
+        if {[$net getSigType] ne "CLOCK" || ![dict exists $::base_pins [$net getName]]} {
             continue
         }
         set serves 0
@@ -746,6 +881,147 @@ proc eco_clock_leaf {inst kind} {
     eco_note [format "clock: [$inst getName] joins [$best getName], driver %.1f um away" \
         [expr {$best_distance / 1000.0}]]
     return $best
+}
+
+# Arrival in ps of core_clk at a clock pin at SS, midway between early and
+# late, as the clock target check takes it
+proc eco_clock_arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times core_clk slow]} {
+        error "ECO: no core_clk arrival at SS on [eco_plain [$iterm getName]]"
+    }
+    return [expr {[dict get $times core_clk slow] * 1e12}]
+}
+
+proc eco_mean_clock_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [eco_clock_arrival $iterm]}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+# Clock pins of registers and gates on a net, memories aside
+proc eco_clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] || [string match ICG* [$master getName]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Nets of the base's core_clk tree, reached through buffers alone, that
+# clock registers or gates and no memory. Nets that drive buffers alone are
+# left out: the net that the gate joins is routed again, and such a net
+# would take whole branches of the tree with it.
+proc eco_gate_candidates {} {
+    set found {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![dict exists $::base_pins [$net getName]]} {
+            continue
+        }
+        set memory 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set memory 1
+            }
+        }
+        if {!$memory && [llength [eco_clock_loads $net]] && [eco_buffer_only $net]} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+# The tree net for a clock pin that should see the wanted arrival. A
+# net's arrival is that of its load nearest the pin, and a load further
+# than the reach costs 2 ps a micron, as in the tree's own gate balance.
+# The pin moves only for a gain of over 3 ps. Returns the net, the
+# arrival and the distance in um.
+set ::eco_clock_reach_um 20.0
+
+proc eco_clock_net_for {iterm wanted candidates} {
+    set units   [$::block getDbUnitsPerMicron]
+    set here    [eco_location [$iterm getInst]]
+    set current [$iterm getNet]
+    set now     [eco_clock_arrival $iterm]
+    set best    [list $current $now 0.0]
+    set best_cost [expr {abs($now - $wanted)}]
+    foreach net $candidates {
+        if {$net eq $current} {
+            continue
+        }
+        set near ""
+        foreach load [eco_clock_loads $net] {
+            set distance [eco_distance [eco_location [$load getInst]] $here]
+            if {$near eq "" || $distance < [lindex $near 0]} {
+                set near [list $distance $load]
+            }
+        }
+        lassign $near distance load
+        set um   [expr {double($distance) / $units}]
+        set time [eco_clock_arrival $load]
+        set cost [expr {abs($time - $wanted) + 2.0 * max($um - $::eco_clock_reach_um, 0.0)}]
+        if {$cost < $best_cost - 3.0} {
+            set best [list $net $time $um]
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
+# The pin joins the tree net that puts the sinks at the target arrival:
+# the target less the delay from the pin to the sinks, measured where the
+# cells stand. Returns the sinks' mean arrival less the target.
+proc eco_balance_clock {iterm sinks target} {
+    set candidates [eco_gate_candidates]
+    set name [eco_plain [$iterm getName]]
+    for {set round 1} {$round <= 3} {incr round} {
+        eco_wire_loads
+        sta::worst_slack_cmd max
+        set now     [eco_clock_arrival $iterm]
+        set delay   [expr {[eco_mean_clock_arrival $sinks] - $now}]
+        set wanted  [expr {$target - $delay}]
+        set current [$iterm getNet]
+        eco_note [format "clock: round %d, %s wanted at %.1f ps (%.1f ps to the counter flops), now %.1f ps on %s" \
+            $round $name $wanted $delay $now [$current getName]]
+        lassign [eco_clock_net_for $iterm $wanted $candidates] net time um
+        if {$net eq $current} {
+            break
+        }
+        $iterm disconnect
+        $iterm connect $net
+        eco_note [format "clock: %s joins %s, nearest load %.1f um away at %.1f ps" $name [$net getName] $um $time]
+    }
+    eco_wire_loads
+    sta::worst_slack_cmd max
+    set flops [eco_mean_clock_arrival $sinks]
+    eco_note [format "clock: counter flops at %.1f ps before routing, %+.1f ps from the target" \
+        $flops [expr {$flops - $target}]]
+    return [expr {$flops - $target}]
+}
+
+# The non-default rule of the nearest net above, through buffers, that
+# carries one
+proc eco_rule_above {net} {
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            return [$net getNonDefaultRule]
+        }
+        set driver [eco_net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
 }
 
 # ----------------------------------------------------------------------------
@@ -1095,10 +1371,19 @@ proc eco_report_cells {} {
         }
     }
     eco_note "cells: $added added, $removed removed (fillers aside), $resized resized"
+    # Every source that new logic taps, with its slack in the base and the
+    # buffer if it has one, for the final step's record of tapped paths
+    set handle [open $::env(RESULTS_DIR)/eco_taps.txt w]
     foreach tap $::eco_taps {
-        lassign $tap source slack name
-        eco_note [format "tap: %s (%.1f ps) through %s" $source $slack $name]
+        lassign $tap source slack name base_slack
+        if {$name ne "-"} {
+            eco_note [format "tap: %s (%.1f ps) through %s" $source $slack $name]
+        }
+        puts $handle [list $source $name $base_slack $slack]
     }
+    close $handle
+    eco_note [format "taps: %d sources tapped, %d of them through a buffer (under %.0f ps)" \
+        [llength $::eco_taps] [dict size $::eco_tap_of] $::tap_slack_ps]
     set handle [open $::env(RESULTS_DIR)/eco_changed_nets.txt w]
     foreach name [eco_changed_nets] {
         puts $handle $name

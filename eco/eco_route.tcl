@@ -14,6 +14,51 @@ set_propagated_clock [all_clocks]
 set ::block [ord::get_db_block]
 set ::db    [ord::get_db]
 
+# ----------------------------------------------------------------------------
+# Routing settings of the base
+# ----------------------------------------------------------------------------
+
+# The global router reads its layer ranges and adjustments from the
+# database, where the base's routing stage left those of
+# PRE_GLOBAL_ROUTE_TCL. They are set again here and must equal the base's,
+# the clock layers and the clock nets' non-default rules with them
+# (design review, DR31).
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set problems [eco_compare_routing_settings $::env(RESULTS_DIR)/eco_base_routing.txt]
+if {[llength $problems]} {
+    error "ECO: routing settings differ from the base's:\n  [join [lrange $problems 0 19] "\n  "]"
+}
+eco_note "settings: those of the base, $::eco_settings_summary"
+
+# Layers of the wires of each changed clock net, for the record
+proc eco_note_clock_routes {} {
+    foreach name $::changed {
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set lengths [dict create]
+        set paths [odb::dbWirePathItr]
+        set path  [odb::dbWirePath]
+        set piece [odb::dbWirePathShape]
+        $paths begin [$net getWire]
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $piece]} {
+                set shape [odb::dbWirePathShape_shape_get $piece]
+                if {![$shape isVia]} {
+                    set box [$shape getBox]
+                    dict incr lengths [[$shape getTechLayer] getName] [expr {max([$box dx], [$box dy])}]
+                }
+            }
+        }
+        set rule [$net getNonDefaultRule]
+        set layers [lmap {layer length} [lsort -stride 2 -index 0 $lengths] {format "%s %.1f" $layer [expr {$length / 1000.0}]}]
+        eco_note [format "clock route: %s, %s, rule %s, um by layer: %s" [eco_plain $name] \
+            [expr {[eco_trunk_net $net] ? "trunk" : "leaf"}] \
+            [expr {$rule eq "NULL" ? "default" : [$rule getName]}] [join $layers {, }]]
+    }
+}
+
 proc eco_row_index {boxes} {
     set index [dict create]
     foreach box $boxes {
@@ -275,6 +320,7 @@ eco_step route {
     detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log \
         -verbose 1 {*}$arguments
     eco_release_all
+    eco_note_clock_routes
     write_def $::env(RESULTS_DIR)/eco_after_route.def
     exec python3 $::env(ECO_SCRIPTS)/net_diff.py $::env(RESULTS_DIR)/eco_before_route.def \
         $::env(RESULTS_DIR)/eco_after_route.def $::env(RESULTS_DIR)/eco_changed_nets.txt \
@@ -451,6 +497,7 @@ eco_step check {
     if {![design_is_routed -verbose]} {
         error "ECO: unrouted nets after the check"
     }
+    eco_note_clock_routes
     write_def $::env(RESULTS_DIR)/eco_after_check.def
     exec python3 $::env(ECO_SCRIPTS)/net_diff.py $::env(RESULTS_DIR)/eco_before_route.def \
         $::env(RESULTS_DIR)/eco_after_check.def $::env(RESULTS_DIR)/eco_changed_nets.txt \

@@ -13,23 +13,35 @@ gds   = "build/eco/flow/results/asap7/sge/eco/6_final.gds"
 # Frozen design and the ECO's own targets
 # ----------------------------------------------------------------------------
 
-# The start is the routed block of release 1.0.1 as make rebuilds it
+# The start is the routed block of release 1.2's base as make builds it.
+# The exceptions follow from the plan of the edit and the base's chain
+# order (scan_order.txt), which is that of release 1.1: the group of new
+# flops enters chain 7, the chain of the control counters, after
+# u_ctrl.phase_count[19], whose successor u_ctrl.product_count[17] then
+# takes its scan input from the group's last flop.
 [frozen]
 start  = "build/flow/results/asap7/sge/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["u_coalesce.tag_stall*", "u_ctrl.tag_stall_count*", "u_ctrl.u_stall_gate*", "eco_stall_clock_buffer",
-          "u_ctrl.s_axi_rdata*", "u_ctrl.s_axi_rresp[1]", "u_ctrl.s_axi_bresp[1]", "u_ctrl.product_count[17]"]
-reason = "revision 2 adds the tag-stall event register, the counter with its own clock gate and clock buffer, and their cones; the read-data and response registers gain a patch gate in front of their data input; and the scan input of the register after the new group in the control counters' chain is rewired to the group's last flop"
+except = [
+    # New registers, the counter's clock gate and its clock buffers
+    "u_coalesce.tag_stall*", "u_ctrl.tag_stall_count*", "u_ctrl.u_stall_gate*", "eco_stall_clock_buffer",
+    "eco_stall_gate_clock_buffer",
+    # Patch gate in front of the data input
+    "u_ctrl.s_axi_rdata*", "u_ctrl.s_axi_rresp[1]", "u_ctrl.s_axi_bresp[1]",
+    # Scan input rewired
+    "u_ctrl.product_count[17]",
+]
+reason = "the tag-stall event register and the counter are new, the counter with a clock gate of its own on the core_clk tree, a clock buffer after it and one in front of it; the read-data register and the read and write response registers take the patch gate that adds the word at 0x028 in front of their data input; and u_ctrl.product_count[17], which follows u_ctrl.phase_count[19] in chain 7 of the base, takes its scan input from the new group's last flop"
 
-# At most 1% of the base's 50,931 cells added
+# At most 1% of the base's 49,429 cells (fillers and macros aside) added
 [[goal]]
 figure = "cells_added"
-max    = 509
+max    = 494
 
-# At most 5% of the base's 49,083 nets rerouted
+# At most 5% of the base's 47,580 nets (supply nets aside) rerouted
 [[goal]]
 figure = "nets_rerouted"
-max    = 2454
+max    = 2379
 
 # ----------------------------------------------------------------------------
 # Release 1.2 goals
