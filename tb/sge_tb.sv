@@ -265,7 +265,10 @@ module sge_tb;
   logic       ctl_armed          = 1'b0;
   logic       core_logic_reset   = 1'b1;
   logic       core_port_reset    = 1'b1;
+  logic       core_handshake_reset = 1'b1;
   logic       ctl_logic_reset    = 1'b1;
+  logic       ctl_port_reset     = 1'b1;
+  logic       ctl_handshake_reset = 1'b1;
   logic [1:0] core_reset_history = '0;
   int         core_out_cycle     = -1;
   int         ctl_out_cycle      = -1;
@@ -680,12 +683,15 @@ module sge_tb;
     end
   end
 
+  // The handshake registers take the port reset at the edge that ends its
+  // cycle, so they hold their reset value one cycle behind it
   function automatic void update_reset_models();
     logic was_reset;
-    was_reset        = core_logic_reset;
-    core_stage       = {core_stage[5:1], core_rst_n};
-    core_logic_reset = !core_stage[4];
-    core_port_reset  = !(core_stage[3] && core_stage[5]);
+    was_reset            = core_logic_reset;
+    core_handshake_reset = core_port_reset;
+    core_stage           = {core_stage[5:1], core_rst_n};
+    core_logic_reset     = !core_stage[4];
+    core_port_reset      = !(core_stage[3] && core_stage[4] && core_stage[5]);
     if (core_stage == 6'd0) begin
       core_armed = 1'b1;
     end
@@ -697,9 +703,11 @@ module sge_tb;
     core_reset_history = {core_reset_history[0], core_armed && core_logic_reset};
 
     if (ctl_clk) begin
-      was_reset       = ctl_logic_reset;
-      ctl_stage       = {ctl_stage[5:1], ctl_rst_n};
-      ctl_logic_reset = !ctl_stage[4];
+      was_reset           = ctl_logic_reset;
+      ctl_handshake_reset = ctl_port_reset;
+      ctl_stage           = {ctl_stage[5:1], ctl_rst_n};
+      ctl_logic_reset     = !ctl_stage[4];
+      ctl_port_reset      = !(ctl_stage[3] && ctl_stage[4] && ctl_stage[5]);
       if (ctl_stage == 6'd0) begin
         ctl_armed = 1'b1;
       end
@@ -711,23 +719,26 @@ module sge_tb;
   endfunction
 
   function automatic void check_reset_outputs();
-    if (core_armed && core_logic_reset) begin
+    // Readies and valids are low from the logic's first reset cycle to two
+    // cycles after its last
+    if (core_armed && core_handshake_reset) begin
       if (st_ready != '0) begin
-        fail($sformatf("st_ready %04h while the core is in reset", st_ready));
+        fail($sformatf("st_ready %04h while the core handshakes are in reset", st_ready));
       end
       if (vrsp_ready != '0) begin
-        fail($sformatf("vrsp_ready %b while the core is in reset", vrsp_ready));
+        fail($sformatf("vrsp_ready %b while the core handshakes are in reset", vrsp_ready));
       end
       if (vreq_valid) begin
-        fail("vreq_valid while the core is in reset");
+        fail("vreq_valid while the core handshakes are in reset");
       end
       if (prod_valid != '0) begin
-        fail($sformatf("prod_valid %b while the core is in reset", prod_valid));
+        fail($sformatf("prod_valid %b while the core handshakes are in reset", prod_valid));
       end
     end
-    if (ctl_clk && ctl_armed && ctl_logic_reset) begin
+    if (ctl_clk && ctl_armed && ctl_handshake_reset) begin
       if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
-        fail("AXI ready or response valid while the control domain is in reset");
+        fail($sformatf("AXI ready or response valid while the control handshakes are in reset (aw %b w %b ar %b b %b r %b)",
+                       s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
       end
     end
   endfunction
