@@ -270,6 +270,10 @@ module sge_tb;
   logic       ctl_port_reset     = 1'b1;
   logic       ctl_handshake_reset = 1'b1;
   logic [1:0] core_reset_history = '0;
+  int         core_low_edges     = 0;
+  int         ctl_low_edges      = 0;
+  int         core_pulse_edges   = 0;
+  int         ctl_pulse_edges    = 0;
   int         core_out_cycle     = -1;
   int         ctl_out_cycle      = -1;
   int         core_reset_count   = 0;
@@ -277,6 +281,7 @@ module sge_tb;
   logic       core_pin_request   = 1'b0;
   logic       ctl_pin_request    = 1'b0;
   logic       environment_in_reset = 1'b1;
+  logic       discarded_watch    = 1'b0;
 
   // Knobs
   int   stream_gap_percent [STREAMS];
@@ -404,6 +409,8 @@ module sge_tb;
   logic        read_enable_settled   = 1'b0;
   logic        read_enable           = 1'b0;
   int          read_address_cycle = 0;
+  int          read_address_start = 0;
+  int          read_returns       = 0;
   int          rready_percent     = 100;
 
   logic        axi_abort_window   = 1'b0;
@@ -684,7 +691,8 @@ module sge_tb;
   end
 
   // The handshake registers take the port reset at the edge that ends its
-  // cycle, so they hold their reset value one cycle behind it
+  // cycle, so they hold their reset value one cycle behind it. A low pin is
+  // counted in the rising edges that sample it.
   function automatic void update_reset_models();
     logic was_reset;
     was_reset            = core_logic_reset;
@@ -692,6 +700,12 @@ module sge_tb;
     core_stage           = {core_stage[5:1], core_rst_n};
     core_logic_reset     = !core_stage[4];
     core_port_reset      = !(core_stage[3] && core_stage[4] && core_stage[5]);
+    if (!core_rst_n) begin
+      core_low_edges = core_low_edges + 1;
+    end else if (core_low_edges > 0) begin
+      core_pulse_edges = core_low_edges;
+      core_low_edges   = 0;
+    end
     if (core_stage == 6'd0) begin
       core_armed = 1'b1;
     end
@@ -708,6 +722,12 @@ module sge_tb;
       ctl_stage           = {ctl_stage[5:1], ctl_rst_n};
       ctl_logic_reset     = !ctl_stage[4];
       ctl_port_reset      = !(ctl_stage[3] && ctl_stage[4] && ctl_stage[5]);
+      if (!ctl_rst_n) begin
+        ctl_low_edges = ctl_low_edges + 1;
+      end else if (ctl_low_edges > 0) begin
+        ctl_pulse_edges = ctl_low_edges;
+        ctl_low_edges   = 0;
+      end
       if (ctl_stage == 6'd0) begin
         ctl_armed = 1'b1;
       end
@@ -719,6 +739,14 @@ module sge_tb;
   endfunction
 
   function automatic void check_reset_outputs();
+    // Work that a core reset discarded
+    if (discarded_watch && vreq_valid) begin
+      fail($sformatf("request tag %0d column %08h of the work a core reset discarded", vreq_tag, vreq_col));
+    end
+    if (discarded_watch && prod_valid != '0) begin
+      fail($sformatf("product on outputs %b of the work a core reset discarded", prod_valid));
+    end
+
     // Readies and valids are low from the logic's first reset cycle to two
     // cycles after its last
     if (core_armed && core_handshake_reset) begin
@@ -1044,8 +1072,9 @@ module sge_tb;
       if (read_access.address_wait > 0) begin
         read_access.address_wait = read_access.address_wait - 1;
       end else if (!(read_access.after_reset && ctl_logic_reset)) begin
-        s_axi_arvalid = 1'b1;
-        s_axi_araddr  = read_access.address;
+        s_axi_arvalid      = 1'b1;
+        s_axi_araddr       = read_access.address;
+        read_address_start = cycle;
       end
     end
     s_axi_rready = axi_abort_window || (read_busy && chance(rready_percent));
@@ -1072,6 +1101,9 @@ module sge_tb;
 
     if (response_accept && write_busy && !axi_abort_window) begin
       finish_write(1'b0);
+    end
+    if (data_return) begin
+      read_returns = read_returns + 1;
     end
     if (data_return && read_busy && !axi_abort_window) begin
       finish_read(1'b0);
@@ -1876,6 +1908,99 @@ module sge_tb;
     if (beats != 0) fail($sformatf("%s: beats accepted after DRAINED", what));
   endtask
 
+  // A pulse that one control edge samples, with a read of CONFIG held on AR
+  // from the logic's reset cycle until it is accepted. The block is idle
+  // with ENABLE clear.
+  task automatic one_edge_control_reset();
+    logic [31:0] config_value;
+    int          returns;
+    int          ticket;
+    reg_read(ADDR_CONFIG, config_value);
+    wait_cycles(8);
+    returns = read_returns;
+
+    // The pin moves half a core cycle after a control edge, so raising it
+    // at the first control edge after its fall leaves that edge the only one
+    // that samples it low
+    ctl_pin_request = 1'b0;
+    while (ctl_rst_n) @(posedge core_clk);
+    @(posedge ctl_clk);
+    ctl_pin_request = 1'b1;
+
+    // The driver starts no access after a control reset until the logic is
+    // in reset, so the read goes on AR in the logic's reset cycle
+    ticket = queue_read(ADDR_CONFIG, config_value, '1, RESP_OKAY, "CONFIG read held through a one-edge control reset");
+
+    wait_cycles(60);
+    if (ctl_pulse_edges != 1) fail($sformatf("a control reset pulse sampled by %0d edges, expected one", ctl_pulse_edges));
+    if (read_address_start >= ctl_out_cycle) fail("the CONFIG read was not on AR while the control logic was in reset");
+    if (reads_finished <= ticket || read_returns - returns != 1) begin
+      fail($sformatf("%0d responses to the CONFIG read held through a one-edge control reset, expected one",
+                     read_returns - returns));
+    end
+  endtask
+
+  // A pulse that one core edge samples, with a request waiting at vreq_ready
+  // low and products waiting at prod_ready low. Nothing of that work may
+  // leave the block once its handshakes have been in reset.
+  task automatic one_edge_core_reset();
+    int guard;
+
+    // ENABLE set, 40 nonzeros of distinct columns
+    reg_write(ADDR_CTRL, 32'h1);
+    vreq_ready_percent = 100;
+    prod_ready_percent = 0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 40; c++) begin
+      add_beat(c % STREAMS, 1'b0, 32'h5100_0000 + 32'(3 * c), {22'(random_word()), 2'(c)}, random_value());
+    end
+    add_markers();
+
+    // Requests stall once the first products are out
+    guard = 0;
+    while (requests < 16 || held_prod == '0) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > 3000) fail("no products waiting for the one-edge core reset");
+    end
+
+    // A request and all four outputs held
+    vreq_ready_percent = 0;
+    guard              = 0;
+    while (!held_vreq || held_prod != '1) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > 3000) fail($sformatf("no request and products waiting for the one-edge core reset (outputs %b)", held_prod));
+    end
+    wait_cycles(40);
+
+    // One rising edge samples the pin low
+    core_pin_request = 1'b0;
+    wait_cycles(1);
+    core_pin_request   = 1'b1;
+    vreq_ready_percent = 100;
+    prod_ready_percent = 100;
+
+    // The outputs may hold the old work until the port reset acts at the
+    // third edge after the pulse
+    wait_cycles(3);
+    discarded_watch = 1'b1;
+    wait_cycles(60);
+    discarded_watch = 1'b0;
+    if (core_pulse_edges != 1) fail($sformatf("a core reset pulse sampled by %0d edges, expected one", core_pulse_edges));
+    reg_expect(ADDR_ERROR, 32'h0, "ERROR after a one-edge core reset");
+    check_counters("after a one-edge core reset");
+
+    // New traffic
+    vreq_ready_percent = 85;
+    prod_ready_percent = 80;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 3; n++) add_random_phase(24, 64, 10);
+    wait_quiet(20000, "traffic after a one-edge core reset");
+    reg_expect(ADDR_ERROR, 32'h0, "ERROR after traffic that followed a one-edge core reset");
+    stop_and_check("after a one-edge core reset");
+  endtask
+
   task automatic run_reset();
     int guard;
     int ticket;
@@ -1976,6 +2101,10 @@ module sge_tb;
     wait_quiet(20000, "traffic after a control reset");
     census("after a control reset");
     stop_and_check("after a control reset");
+
+    // Pulses that one edge samples, each domain alone
+    one_edge_control_reset();
+    one_edge_core_reset();
   endtask
 
   // --------------------------------------------------------------------------
