@@ -85,10 +85,14 @@ models", section 4, without a run name or commit.
        high for one cycle, and a beat transfers into logic that is then
        reset.
      - Serious
-     - Port handshake registers enter reset one cycle before the logic and
-       leave one cycle after it.
-     - R12 ``bench:reset`` (handshake assertions, first access after reset),
-       passed
+     - Port handshake registers are in reset while synchronizer stage 3, 4
+       or 5 is low, so they enter reset one cycle before the logic and leave
+       one cycle after it, also for a pulse that one edge samples.
+     - ``bench:reset`` (handshake assertions, first access after reset,
+       one-edge pulses of each domain with a read held through the control
+       pulse and a request and products waiting through the core pulse),
+       passed on commit 8125c19 and failed on the old port reset
+       (stages 3 and 5 only)
    * - 6
      - ``ENABLE`` clears mid-phase. A leaf runs dry before its marker and the
        open tag never closes.
