@@ -594,21 +594,18 @@ release 1.2 the core tree is built as follows.
 * Stream port registers. The stream port gates aim 10 ps ahead of the mean,
   so that the port registers' ample input setup pays for part of their
   hold.
-* Trim. At the end of global routing the ``core_clk`` register arrivals
-  at SS are read from the global routes, and every register outside the
-  40 ps window that holds the most of them is moved to a nearby net of
-  its own clock domain, directly or through a BUFx2 SLVT at its pin. A
-  register that cannot move sets the window's top. The trim runs in up to
-  six rounds. After each, every net is routed globally again, and setup
-  and hold are repaired to the stage's margins. The window is 10 ps
-  inside the limit because the extracted arrivals spread by up to 13.6 ps
-  more than the global routes' (trial T4).
 * Trunk. The clock nets that drive no register or gate are routed on M6
   and M7, and the leaf nets take the signal layers.
 * Memories and ``ctl_clk``. Each memory is clocked from the tree net whose
   arrival matches the mean of the registers that feed it (less 95 ps for
   its own buffer and wire). SLVT buffers at the root of ``ctl_clk`` bring
   its mean register arrival to that of ``core_clk`` at SS.
+
+The flow has no trim of the register skew at global route. A trim that
+moved registers outside the densest 40 ps window to nearby nets left the
+skew of run R18's tree at 66 ps at global route, after 1,420 added cells,
+and two of its buffers had no route guide, so detailed routing stopped
+(flow/clock_trim.tcl, not used by the flow).
 
 No root gate was split. After the tree every gate enable kept at least
 26.8 ps of setup (trial T3), against 10.5 ps in release 1.1, and a copy of

@@ -160,20 +160,8 @@ export MAX_ROUTING_LAYER = M7
 
 # More of M2 and M3 kept free for pin access (reason in the script)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
-# Slew repair again once fanout repair has split nets, then the clock trim
-# (reasons in the scripts)
+# Slew repair again once fanout repair has split nets (reason in the script)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
-
-# The window keeps 10 ps of the 50 ps skew limit for extraction. The
-# buffer's delay into one register at SS was measured on trial T4.
-export SGE_CLOCK_TRIM                = $(FLOW_SCRIPTS)/clock_trim.tcl
-export SGE_CLOCK_TRIM_SKEW           = 40
-export SGE_CLOCK_TRIM_MARGIN         = 4
-export SGE_CLOCK_TRIM_REACH          = 15
-export SGE_CLOCK_TRIM_BUFFER         = BUFx2_ASAP7_75t_SL
-export SGE_CLOCK_TRIM_BUFFER_DELAY   = 15
-export SGE_CLOCK_TRIM_BUFFER_PENALTY = 5
-export SGE_CLOCK_TRIM_ROUNDS         = 6
 
 # ----------------------------------------------------------------------------
 # Final report and GDS

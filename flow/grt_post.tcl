@@ -15,7 +15,4 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
 
-# Clock trim
-source $::env(SGE_CLOCK_TRIM)
-
 write_guides $::env(RESULTS_DIR)/route.guide
