@@ -15,10 +15,10 @@ gds   = "build/eco/flow/results/asap7/sge/eco/6_final.gds"
 
 # The start is the routed block of release 1.2's base as make builds it.
 # The exceptions follow from the plan of the edit and the base's chain
-# order (scan_order.txt), which is that of release 1.1: the group of new
-# flops enters chain 7, the chain of the control counters, after
-# u_ctrl.phase_count[19], whose successor u_ctrl.product_count[17] then
-# takes its scan input from the group's last flop.
+# order (scan_order.txt): the group of new flops enters chain 7, the chain
+# of the control counters, after u_ctrl.request_count[20], whose successor
+# u_ctrl.product_count[22] then takes its scan input from the group's last
+# flop (run R19's base).
 [frozen]
 start  = "build/flow/results/asap7/sge/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
@@ -29,19 +29,19 @@ except = [
     # Patch gate in front of the data input
     "u_ctrl.s_axi_rdata*", "u_ctrl.s_axi_rresp[1]", "u_ctrl.s_axi_bresp[1]",
     # Scan input rewired
-    "u_ctrl.product_count[17]",
+    "u_ctrl.product_count[22]",
 ]
-reason = "the tag-stall event register and the counter are new, the counter with a clock gate of its own on the core_clk tree, a clock buffer after it and one in front of it; the read-data register and the read and write response registers take the patch gate that adds the word at 0x028 in front of their data input; and u_ctrl.product_count[17], which follows u_ctrl.phase_count[19] in chain 7 of the base, takes its scan input from the new group's last flop"
+reason = "the tag-stall event register and the counter are new, the counter with a clock gate of its own on the core_clk tree, a clock buffer after it and one in front of it; the read-data register and the read and write response registers take the patch gate that adds the word at 0x028 in front of their data input; and u_ctrl.product_count[22], which follows u_ctrl.request_count[20] in chain 7 of the base, takes its scan input from the new group's last flop"
 
-# At most 1% of the base's 49,429 cells (fillers and macros aside) added
+# At most 1% of the base's 49,508 cells (fillers and macros aside) added
 [[goal]]
 figure = "cells_added"
-max    = 494
+max    = 495
 
-# At most 5% of the base's 47,580 nets (supply nets aside) rerouted
+# At most 5% of the base's 47,659 nets (supply nets aside) rerouted
 [[goal]]
 figure = "nets_rerouted"
-max    = 2379
+max    = 2382
 
 # ----------------------------------------------------------------------------
 # Release 1.2 goals
