@@ -412,6 +412,28 @@ models' clock-to-output, late in releases up to 1.0, agrees with the block
 from 1.0.1 on, and the early clock-to-output of section 9.2 must be
 allowed for at the receiving side.
 
+The setup and hold margins above are estimates. Both memory views hold
+only the typical corner (0.7 V, 25 C), and the constraints derate the
+memories' cell delays by 0.90 early and 1.10 late at SS and FF and use
+their setup and hold checks at the typical values, while the kit's cells
+change by x1.43 from TT to SS and x0.75 to FF. The worst paths that start or
+end at a memory are listed below for the mended block of run R19 (base,
+flow extraction, ``make check-memory-paths``), as constrained and with the
+memories' delays and checks scaled like the kit's BUFx2.
+
+=============  =====  ========  ==============  ========  ==============
+Paths          Check  SS (ps)   SS kit-scaled   FF (ps)   FF kit-scaled
+=============  =====  ========  ==============  ========  ==============
+From a memory  Setup  +35.4     -51.4           +330.8    +399.2
+From a memory  Hold   +129.9    +229.2          +135.7    +94.5
+Into a memory  Setup  +31.7     +6.8            +353.4    +364.1
+Into a memory  Hold   +31.7     +14.0           +0.5      +14.9
+=============  =====  ========  ==============  ========  ==============
+
+The worst hold path of R19 at FF ends at a waiter bank's address pin, so
+that margin rests on the memory view's typical hold check. Releases 1.0.1
+and 1.1 were not measured so.
+
 The hold margin inside the block is small: 4.1 ps at FF in release 1.0.1
 and 4.2 ps in revision 2, both from sign-off, which times the block alone
 with its own extraction. Chip-level timing with the block flat (its

@@ -12,8 +12,8 @@ and one 1R1W tag table).
 
 Revision 2 adds the tag-stall counter `TAG_STALL_COUNT` at 0x028 and sets
 the `ID` revision field to 2 (doc/interface.rst, section 4.1). It is made as
-a functional ECO on the routed block of release 1.0.1, which it leaves in
-place: the new cells sit in free sites and only the nets whose pins changed,
+a functional ECO on the routed base block, which it leaves in place (in
+release 1.1, the block of release 1.0.1): the new cells sit in free sites and only the nets whose pins changed,
 with a few neighbours, are routed again.
 
 <img src="runs/block.png" alt="Routed revision 2 block by unit" width="360">
@@ -31,26 +31,63 @@ GDS of release 1.0.1 (run R13).
 
 ## Status
 
-Release 1.2, which rebuilds the core clock tree for margin (block
-specification, section 6.5), is **in progress and not signed off**. The
-flow of this commit builds the new tree: SLVT tree buffers and fine gates,
-each gate and delay chain balanced to the mean arrival by tree net, small
-gated trees on a single buffer, the trunk on M6 and M7, and a trim of the
-register skew at the end of global routing. Trial T4 (the tree without the
-last two steps) was routed and signed off with `signoff run` on its own:
-every check passed but two goals, the register skew at SS (52.0 ps against
-50 ps; release 1.1 90.7 ps) and the power at TT (64.70 mW against 64.08
-mW; release 1.1 64.09 mW), with setup +34.3 ps at SS, hold +2.4 ps at FF
-and 302.6 ps of mean insertion (limit 330 ps, release 1.1 405.4 ps)
-(runs/clock_tree.rst, sections 3 and 4). The two later steps were added for
-those misses. Trial T9, the flow of this commit, was routed with no violation
-and, on its final database, has 41.0 ps of skew and 301.2 ps of mean
-insertion at SS in `make check-clock`, with setup +31.7 ps at SS and hold
-+0.5 ps at FF in the flow's report (section 6). Its power at TT, from
-`signoff run --only power,goals`, is 64.54 mW, still over the goal, and the
-rest of its sign-off has not run. Revision 2 has not been applied to
-a release 1.2 base. The open items are listed in signoff/pending. The
-release 1.1 figures below come from release 1.1's own commit, 6b02f7c.
+The RTL of this commit carries the mended reset synchronizer. The port
+handshakes are in reset while synchronizer stage 3, 4 or 5 is low, so a
+reset pulse that only one edge samples keeps them in reset from the cycle
+before the logic's reset cycle to the cycle after it (block specification,
+section 6.2; interface specification, section 5.1). Release 1.1 (commit
+6b02f7c) has the old port reset, under which such a pulse can leave an
+accepted AXI read unanswered and let a request or a product of discarded
+core work leave the block. `bench:reset` holds both cases and fails on the
+old synchronizer (runs/runs.rst, section 14).
+
+The mended block is **laid out but not signed off**. The flow of this
+commit builds the core clock tree of release 1.2 (block specification,
+section 6.5) and no longer trims the skew at global route: in run R18 the
+trim left the skew at 66 ps and stopped detailed routing (DRT-0222), and it
+stays in the tree as flow/clock_trim.tcl, used only by trial T9 (commits
+cf9f4a3 to ec52718). Run R19 (R18's tree database, global route onward on
+commit 248b273, 12 threads) routed with no violation. In the flow's final
+report setup is +31.7 ps at SS. `make check-clock` gives the `core_clk`
+registers 293.7 ps of mean insertion (limit 330 ps, release 1.1 405.4 ps)
+and 67.4 ps of skew at SS (limit 50 ps, release 1.1 90.7 ps), so the skew
+target is missed; at FF the figures are 197.5 ps and 50.5 ps, and the
+`ctl_clk` mean is 23.1 ps (SS) and 8.4 ps (FF) after the core's. `signoff run signoff/sge.toml --record -j 8` on R19
+gave `SIGNOFF OPEN sge (not signed off): 26 passed; open: goals; not
+applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. Every
+limit passed, with setup +31.7 ps at SS, hold +0.46 ps at FF, port skew
+31.4 ps, clock slew 47.7 ps at TT, static drop 1.71% and 0 DRC markers.
+Two goals of release 1.2 were missed: the register skew (67.4 ps against
+50 ps) and the power at TT (64.53 mW against 64.08 mW). The lock check was
+not applicable because that run's checkout lay outside the project's
+folder; `signoff lock` passes on this commit.
+Revision 2 has not been applied to R19's base in a finished run, so the
+`sge_eco` level, its own checks and the hand-off views of the mended
+block are open. The open items are listed in signoff/pending.
+
+Setup, hold and the waiter-path slack rest on typical-only memory views.
+Both memory views carry only the corner `tt_1.0_25.0`, and the constraints
+derate the memories' cell delays by 0.90 (early) and 1.10 (late) at every
+corner and leave their setup and hold checks at the typical values. The
+kit's cells move much further (BUFx2 x1.43 from TT to SS, x0.75 to FF), so
+every slack figure below is an **estimate** where its path starts or ends
+at a memory. `make check-memory-paths` gives the worst such paths on R19's
+final database with the flow's extraction, as constrained and with the
+memories' delays and checks scaled like the kit's BUFx2:
+
+| Paths | Check | SS (ps) | SS, kit-scaled | FF (ps) | FF, kit-scaled |
+|---|---|---|---|---|---|
+| From a memory | setup | +35.4 | -51.4 | +330.8 | +399.2 |
+| From a memory | hold | +129.9 | +229.2 | +135.7 | +94.5 |
+| Into a memory | setup | +31.7 | +6.8 | +353.4 | +364.1 |
+| Into a memory | hold | +31.7 | +14.0 | +0.5 | +14.9 |
+
+The block's worst hold path at FF is a waiter bank's address pin, so its
+hold margin rests wholly on the memory view's typical hold check, and a
+bank read at SS that slowed like the kit's cells would miss setup into the
+multiplier by about 51 ps. The release 1.1 figures in the table further
+down carry the same caveat; their memory paths were not measured before
+that build was lost.
 
 Release 1.1 (revision 2) is **declared on commit 6b02f7c, runs R16 and
 R17**: `make signoff SIGNOFF_ARGS=--record NUM_CORES=12` from a clean
@@ -83,7 +120,7 @@ ps (SS) earlier than its timing models' clock-to-output (R17 read-back);
 the integration notes, section 11, give the figures for each interface and
 the allowance that the receiving side must make for hold.
 
-The targets are compared below with the measured figures. The revision 2
+The targets are compared below with the figures of release 1.1. The revision 2
 column comes from run R14E (`make signoff-eco SIGNOFF_ARGS=--record
 NUM_CORES=12` on the checkout of run R14, updated to commit 084dc3c; runs/eco.rst
 section 6), the base column from run R14 (`make signoff
@@ -101,8 +138,8 @@ record of both.
 | Sustained rate, products spread over the four outputs (FIGURE sustained_nz_per_kcycle) | at least 1000 | 1000 (RTL bench) | 1000 |
 | First-product latency (FIGURE response_latency_cycles) | at most 8 | 8 (RTL bench) | 8 |
 | Die area (goal) | at most 18,208 um2 | 18,208 um2, 106.704 x 170.64 um | 18,208 um2 |
-| Setup, SS 0.63 V 100 C, 5% OCV | 0 ps | +1.87 ps | +1.92 ps |
-| Hold, every corner | 0 ps | +4.2 ps (worst corner) | +4.1 ps |
+| Setup, SS 0.63 V 100 C, 5% OCV (estimate, typical-only memory views) | 0 ps | +1.87 ps | +1.92 ps |
+| Hold, every corner (estimate, typical-only memory views) | 0 ps | +4.2 ps (worst corner) | +4.1 ps |
 | Port skew at SS, core_clk | at most 45.45 ps | 28.6 ps (`--release` run) | 28.1 ps |
 | Data slew | at most 320 ps | 282.2 ps at SS, 231.6 at TT, 236.4 at FF | the same |
 | Routing | no violation | 0 (sign-off routing check) | 0 |
@@ -113,7 +150,7 @@ record of both.
 | Power at TT on the workload | \- | 64.11 mW | 64.09 mW |
 | Cell area | \- | 7,898.1 um2 | 7,860.5 um2 |
 | Coverage, mutants | 90%; 85% and 70% | pass (patched copy) | pass |
-| Waiter path slack per slice, no added stage | at least 0 ps | 396.0 ps worst | 396.3 ps |
+| Waiter path slack per slice, no added stage (estimate, typical-only memory views) | at least 0 ps | 396.0 ps worst | 396.3 ps |
 | SLVT share of cells | at most 32% | 7.07% | 7.03% |
 | Idle standard-cell power against full load | at most 15% | 13.30% | 13.28% |
 | Four-state reset simulation, no unknown control output | none | none | none |
@@ -129,19 +166,19 @@ design, bench, coverage and mutant checks, the RTL clock-gate bench, the
 workload regeneration against the committed workload, the reset simulation
 and the own checks on their bad inputs; once the block is placed it runs the
 early sign-off check, the floorplan and scan chain checks with their failure
-cases, the Vt count and the waiter-path check. For revision 2 it also runs
+cases, the Vt count, the waiter-path check and the memory-path report with
+its failure case. For revision 2 it also runs
 the lock, design, bench, coverage and mutant checks of `sge_eco` on the
 patched copy of the sources, the tag-stall case check and the bench's exit
 status on a failing case. A clean-clone run of fe8c31d with an empty HOME
 passed in 24 min 52 s on the current, slower machine, beside the last
 steps of run R17.
 
-`make signoff` builds both levels from empty build folders. It rebuilds the
-block of release 1.0.1 to GDS (`make final`) and then runs two parts side by
-side: `signoff run signoff/sge.toml` with the project's own checks on that
+`make signoff` builds both levels from empty build folders. It builds the
+base block to GDS (`make final`) and then runs two parts side by side: `signoff run signoff/sge.toml` with the project's own checks on that
 database (floorplan and scan targets, waiter-path slack per slice, SLVT
 share, four-state reset simulation, RTL clock-gate bench, scan shift through
-every chain, idle power against full load), and `make signoff-eco`, which
+every chain, idle power against full load, clock targets, memory paths), and `make signoff-eco`, which
 runs `make eco`, `signoff run signoff/sge_eco.toml`, the same own checks on
 the ECO database (`make eco-checks`, with 27 RTL clock gates and the new
 scan group) and the hand-off views of revision 2 with their read-back
@@ -152,7 +189,7 @@ runs/signoff.csv.
 
 `make eco` applies `eco/rtl.patch`, `eco/model.patch` and `eco/tb.patch` to
 a copy of the sources (`make eco-src`), synthesizes the copy with the frozen
-script (`make eco-synth`), edits the routed database of release 1.0.1 in
+script (`make eco-synth`), edits the routed base database in
 steps that each save a database (`make eco-edit`: cones, read-path patch,
 placement with every existing cell locked, clocks, scan, repair), routes
 the changed nets with the other nets held and checks them (`make
@@ -187,9 +224,10 @@ Python 3 and Tcl. `make model` also needs Debian's `rumur` package. Only
 
 ## Release
 
-Release 1.1 (revision 2) is commit 6b02f7c with its release run R16 (see
-Status). The `--release` runs of both configurations on R16's checkout are
-still to be made.
+Release 1.1 (revision 2) is commit 6b02f7c with its release runs R16 and
+R17 and the `--release` runs of both configurations on R17's checkout (see
+Status). It has the old reset synchronizer. No later release has been
+declared.
 
 The hand-off views of revision 2 were built by R14E from the ECO database
 (`make eco-views`, in `build/handoff`; none is committed) and read back;
