@@ -27,7 +27,7 @@ interface. Cells whose names carry no unit take the unit of their
 neighbours (runs/block.txt gives the key). The streams enter on the west
 edge, the vector interface is on the north edge, the products leave on the
 east edge and the AXI port is on the south edge. runs/layout.png shows the
-GDS of release 1.0.1 (run R13).
+GDS of the mended base block of run R19 (`make layout-picture`).
 
 ## Status
 
@@ -170,9 +170,8 @@ cases, the Vt count, the waiter-path check and the memory-path report with
 its failure case. For revision 2 it also runs
 the lock, design, bench, coverage and mutant checks of `sge_eco` on the
 patched copy of the sources, the tag-stall case check and the bench's exit
-status on a failing case. A clean-clone run of fe8c31d with an empty HOME
-passed in 24 min 52 s on the current, slower machine, beside the last
-steps of run R17.
+status on a failing case. A clean-clone run of ec52718 with an empty HOME
+passed in 22 min beside run R18's routing.
 
 `make signoff` builds both levels from empty build folders. It builds the
 base block to GDS (`make final`) and then runs two parts side by side: `signoff run signoff/sge.toml` with the project's own checks on that
