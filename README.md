@@ -60,7 +60,11 @@ limit passed, with setup +31.7 ps at SS, hold +0.46 ps at FF, port skew
 Two goals of release 1.2 were missed: the register skew (67.4 ps against
 50 ps) and the power at TT (64.53 mW against 64.08 mW). The lock check was
 not applicable because that run's checkout lay outside the project's
-folder; `signoff lock` passes on this commit.
+folder; `signoff lock` passes on this commit. The own checks on R19's
+final database passed but the clock skew: waiter path 457.3 ps worst,
+SLVT share 10.82%, idle power 5.30% of full load, no unknown control
+output after reset, every RTL clock gate silent in the idle window, 16 of
+16 chains, and the floorplan and scan targets.
 Revision 2 has not been applied to R19's base in a finished run, so the
 `sge_eco` level, its own checks and the hand-off views of the mended
 block are open. The open items are listed in signoff/pending.
