@@ -26,16 +26,16 @@ sge_eco,bench_response_latency_cycles,8
 sge_eco,bench_steady_end_ns,9955.82
 sge_eco,bench_steady_start_ns,262.247
 sge_eco,bench_sustained_nz_per_kcycle,1000
-sge_eco,cell_area_um2,7898.15
+sge_eco,cell_area_um2,7619.3
 sge_eco,core_area_um2,17613.6
 sge_eco,die_area_um2,18208
 sge_eco,excepted_endpoints,8
 sge_eco,exceptions,5
-sge_eco,hold_slack_ns,0.004205
+sge_eco,hold_slack_ns,0.00035
 sge_eco,max_delays_ns,25.454
 sge_eco,period_ns,0.909
-sge_eco,power_mw,64.1102
-sge_eco,setup_slack_ns,0.00187
-sge_eco,synth_cells,39203
+sge_eco,power_mw,64.5449
+sge_eco,setup_slack_ns,0.025427
+sge_eco,synth_cells,39114
 sge_eco,timed_endpoints,40988
-sge_eco,wire_length_um,312922
+sge_eco,wire_length_um,306386

@@ -1,11 +1,14 @@
-Views read-back of run R13
-==========================
+.. ============================================================================
+.. views_readback.rst : read-back of the hand-off views
+.. ============================================================================
 
-Run R13 (2a4d44e) built the views in its ``make signoff`` and read them
-back there with ``make views-readback``, which found no failure. The
-models were written without port loads, so that the model writer no
-longer counts each output's load twice (tests/cases/views). The table
-gives the checks and their results, as the read-back wrote them.
+Views read-back of run R19E
+===========================
+
+Run R19E built the views of the revision 2 block with ``make eco-views``
+and read them back there with ``make views-readback``, which found no
+failure. The table gives the checks and their results, as the read-back
+wrote them (readback_summary.rst of the run).
 
 =============================  =========================================================
 Check                          Result
@@ -17,16 +20,16 @@ lef supply pin VSS             PASS, 15 shapes on M9, 0 off its straps
 lef blockages                  PASS, used M1 M2 M3 M4 M5 M6 M7 M8 M9, open
 gds top cell                   PASS, top cells sge
 gds extent                     PASS, 106.704 x 170.640 um in die 106.704 x 170.640 um
-gds instances                  PASS, 99355 in the layout, 99355 in the database
+gds instances                  PASS, 99145 in the layout, 99145 in the database
 gds memory instances           PASS, 9 in the layout, 9 in the database, 0 misplaced
-netlist link at slow           PASS, 47844 cells
-netlist scan chains            PASS, 9641 scan flops, 16 chains, unconnected: 0 
+netlist link at slow           PASS, 46707 cells
+netlist scan chains            PASS, 9674 scan flops, 16 chains, unconnected: 0 
 spef annotation at slow        PASS, 0 loaded drivers unannotated
 sdc func at slow               PASS, 2 reference pins, 0 unknown
 sdc scan_shift at slow         PASS, 2 reference pins, 0 unknown
 liberty pins at slow           PASS, 1674 pins, 0 ports absent, 0 extra, supplies VDD VS
-netlist link at fast           PASS, 47844 cells
-netlist scan chains            PASS, 9641 scan flops, 16 chains, unconnected: 0 
+netlist link at fast           PASS, 46707 cells
+netlist scan chains            PASS, 9674 scan flops, 16 chains, unconnected: 0 
 spef annotation at fast        PASS, 0 loaded drivers unannotated
 sdc func at fast               PASS, 2 reference pins, 0 unknown
 sdc scan_shift at fast         PASS, 2 reference pins, 0 unknown
@@ -34,55 +37,55 @@ liberty pins at fast           PASS, 1674 pins, 0 ports absent, 0 extra, supplie
 liberty conditions at slow     PASS, model {nom_process 1.0 nom_temperature 100.0 nom_vo
 liberty conditions at fast     PASS, model {nom_process 1.0 nom_temperature 0.0 nom_volt
 liberty arcs slow against fas  PASS, 1598 pins with arcs (max_clock_tree_path 2 min_cloc
-port timing                    128 of 128 within tolerance, worst slow 2.26 ps, fast 1.88 ps
-early clock-to-output slow     NOTE, up to 46.37 ps before the model (product)
-early clock-to-output fast     NOTE, up to 21.32 ps before the model (scan)
+port timing                    128 of 128 within tolerance, worst slow 2.93 ps, fast 2.41 ps
+early clock-to-output slow     NOTE, up to 38.73 ps before the model (scan)
+early clock-to-output fast     NOTE, up to 19.18 ps before the model (scan)
 =============================  =========================================================
 
 Clock-to-output of the compared outputs (block, model, difference in ps):
 
 ::
 
-    PASS  slow  stream    st_ready[0]        output_max      585.54     584.93    -0.61
-    PASS  slow  stream    st_ready[15]       output_max       585.0     584.09    -0.91
-    PASS  slow  vector    vreq_valid         output_max      564.68     562.69    -1.99
-    PASS  slow  vector    vreq_tag[6]        output_max       602.0     599.74    -2.26
-    PASS  slow  vector    vreq_col[0]        output_max      551.33     550.39    -0.94
-    PASS  slow  vector    vrsp_ready[0]      output_max      543.92     543.46    -0.46
-    PASS  slow  product   prod_valid[0]      output_max      641.43     639.91    -1.52
-    PASS  slow  product   prod_row[95]       output_max      506.32     505.95    -0.37
-    PASS  slow  product   prod_value[8]      output_max      502.74     502.56    -0.18
-    PASS  slow  product   prod_value[127]    output_max      506.69      506.5    -0.19
-    PASS  slow  axi       s_axi_awready      output_max      540.44     539.99    -0.45
-    PASS  slow  axi       s_axi_wready       output_max      540.51     540.12    -0.39
-    PASS  slow  axi       s_axi_bvalid       output_max      540.35     540.12    -0.23
-    PASS  slow  axi       s_axi_bresp[1]     output_max      536.79     536.34    -0.45
-    PASS  slow  axi       s_axi_arready      output_max      535.46     535.05    -0.41
-    PASS  slow  axi       s_axi_rvalid       output_max      530.37     530.18    -0.19
-    PASS  slow  axi       s_axi_rdata[0]     output_max      533.04     532.84    -0.20
-    PASS  slow  axi       s_axi_rdata[31]    output_max      534.62     534.39    -0.23
-    PASS  slow  scan      scan_out[0]        output_max      596.19     595.92    -0.27
-    PASS  slow  scan_ctl  scan_out[15]       output_max       553.1     552.79    -0.31
-    PASS  fast  stream    st_ready[0]        output_max      351.43     350.87    -0.56
-    PASS  fast  stream    st_ready[15]       output_max      350.72     349.86    -0.86
-    PASS  fast  vector    vreq_valid         output_max      342.26     340.51    -1.75
-    PASS  fast  vector    vreq_tag[6]        output_max      361.74     359.86    -1.88
-    PASS  fast  vector    vreq_col[0]        output_max      330.59      329.7    -0.89
-    PASS  fast  vector    vrsp_ready[0]      output_max      329.66     329.23    -0.43
-    PASS  fast  product   prod_valid[0]      output_max      376.16     374.73    -1.43
-    PASS  fast  product   prod_row[95]       output_max      310.71     310.38    -0.33
-    PASS  fast  product   prod_value[8]      output_max      309.26      309.1    -0.16
-    PASS  fast  product   prod_value[127]    output_max      310.93     310.75    -0.18
-    PASS  fast  axi       s_axi_awready      output_max      309.61     309.22    -0.39
-    PASS  fast  axi       s_axi_wready       output_max      310.51     310.17    -0.34
-    PASS  fast  axi       s_axi_bvalid       output_max       309.2     308.99    -0.21
-    PASS  fast  axi       s_axi_bresp[1]     output_max      307.91      307.5    -0.41
-    PASS  fast  axi       s_axi_arready      output_max      308.93     308.55    -0.38
-    PASS  fast  axi       s_axi_rvalid       output_max      304.16     303.99    -0.17
-    PASS  fast  axi       s_axi_rdata[0]     output_max      305.98     305.81    -0.17
-    PASS  fast  axi       s_axi_rdata[31]    output_max      306.27     306.06    -0.21
-    PASS  fast  scan      scan_out[0]        output_max      359.02     358.75    -0.27
-    PASS  fast  scan_ctl  scan_out[15]       output_max      316.31     316.02    -0.29
+    PASS  slow  stream    st_ready[0]        output_max      473.36     472.53    -0.83
+    PASS  slow  stream    st_ready[15]       output_max      467.78      467.0    -0.78
+    PASS  slow  vector    vreq_valid         output_max       549.2     548.06    -1.14
+    PASS  slow  vector    vreq_tag[6]        output_max       469.4     466.47    -2.93
+    PASS  slow  vector    vreq_col[0]        output_max      418.48     417.68    -0.80
+    PASS  slow  vector    vrsp_ready[0]      output_max      442.23     441.78    -0.45
+    PASS  slow  product   prod_valid[0]      output_max      522.86     521.44    -1.42
+    PASS  slow  product   prod_row[95]       output_max      411.11     410.88    -0.23
+    PASS  slow  product   prod_value[8]      output_max      405.29     405.08    -0.21
+    PASS  slow  product   prod_value[127]    output_max      409.44     409.02    -0.42
+    PASS  slow  axi       s_axi_awready      output_max      443.46     442.96    -0.50
+    PASS  slow  axi       s_axi_wready       output_max      436.78     436.28    -0.50
+    PASS  slow  axi       s_axi_bvalid       output_max      439.87     439.64    -0.23
+    PASS  slow  axi       s_axi_bresp[1]     output_max      433.85     433.49    -0.36
+    PASS  slow  axi       s_axi_arready      output_max       445.0     444.48    -0.52
+    PASS  slow  axi       s_axi_rvalid       output_max      429.96     429.77    -0.19
+    PASS  slow  axi       s_axi_rdata[0]     output_max      435.34     435.05    -0.29
+    PASS  slow  axi       s_axi_rdata[31]    output_max      430.32     430.02    -0.30
+    PASS  slow  scan      scan_out[0]        output_max      474.26     474.04    -0.22
+    PASS  slow  scan_ctl  scan_out[15]       output_max       472.0     471.73    -0.27
+    PASS  fast  stream    st_ready[0]        output_max      298.69     297.95    -0.74
+    PASS  fast  stream    st_ready[15]       output_max      294.19     293.44    -0.75
+    PASS  fast  vector    vreq_valid         output_max      340.92     339.71    -1.21
+    PASS  fast  vector    vreq_tag[6]        output_max      298.24     295.83    -2.41
+    PASS  fast  vector    vreq_col[0]        output_max      267.13     266.35    -0.78
+    PASS  fast  vector    vrsp_ready[0]      output_max      281.61     281.19    -0.42
+    PASS  fast  product   prod_valid[0]      output_max      316.67     315.13    -1.54
+    PASS  fast  product   prod_row[95]       output_max       267.9     267.69    -0.21
+    PASS  fast  product   prod_value[8]      output_max      263.03     262.84    -0.19
+    PASS  fast  product   prod_value[127]    output_max      267.61     267.23    -0.38
+    PASS  fast  axi       s_axi_awready      output_max      269.58     269.14    -0.44
+    PASS  fast  axi       s_axi_wready       output_max      267.48     267.02    -0.46
+    PASS  fast  axi       s_axi_bvalid       output_max      268.13     267.92    -0.21
+    PASS  fast  axi       s_axi_bresp[1]     output_max      265.12     264.78    -0.34
+    PASS  fast  axi       s_axi_arready      output_max      272.05     271.54    -0.51
+    PASS  fast  axi       s_axi_rvalid       output_max      263.58     263.41    -0.17
+    PASS  fast  axi       s_axi_rdata[0]     output_max      266.81     266.54    -0.27
+    PASS  fast  axi       s_axi_rdata[31]    output_max      262.86     262.57    -0.29
+    PASS  fast  scan      scan_out[0]        output_max      297.97     297.75    -0.22
+    PASS  fast  scan_ctl  scan_out[15]       output_max      285.73     285.47    -0.26
 
 Early clock-to-output of every output with a path (ps). The model carries
 one delay, the late one, so ``ahead`` is the most by which the block can
@@ -92,21 +95,21 @@ not judge it.
 ::
 
     corner interface  ports  block min  model min     spread      ahead  at port
-    slow  stream        16     515.19     537.09      25.20      24.62  st_ready[12]
-    slow  vector        42     508.23     532.99      44.31      41.59  vreq_tag[4]
-    slow  product      196     472.15     498.91      46.70      46.37  prod_row[94]
-    slow  axi           39     513.41     530.18      21.62      21.23  s_axi_wready
-    slow  scan          15     469.74     497.45      42.51      42.26  scan_out[5]
-    slow  scan_ctl       1     540.95     552.79      12.15      11.84  scan_out[15]
-    fast  stream        16     317.73     326.26      11.36      10.85  st_ready[12]
-    fast  vector        42     310.19     321.67      22.69      20.72  vreq_tag[1]
-    fast  product      196     292.84     307.24      16.90      15.47  prod_valid[0]
-    fast  axi           39     295.78     303.99       9.34       9.00  s_axi_wready
-    fast  scan          15     290.22     305.79      21.55      21.32  scan_out[7]
-    fast  scan_ctl       1     310.24     316.02       6.07       5.78  scan_out[15]
+    slow  stream        16     402.53     421.53      22.32      20.25  st_ready[6]
+    slow  vector        42     386.81     404.45      31.91      29.09  vreq_tag[4]
+    slow  product      196     381.91     400.96      36.29      36.09  prod_valid[2]
+    slow  axi           39     415.35     429.77      19.52      19.00  s_axi_arready
+    slow  scan          15     405.53     425.72      38.97      38.73  scan_out[7]
+    slow  scan_ctl       1     459.26     471.73      12.74      12.47  scan_out[15]
+    fast  stream        16     262.96     271.52       9.49       8.75  st_ready[0]
+    fast  vector        42     251.82     260.66      20.24      17.88  vreq_tag[4]
+    fast  product      196     248.97     259.93      13.41      13.17  prod_valid[2]
+    fast  axi           39     256.29     262.57       8.05       7.59  s_axi_wready
+    fast  scan          15     255.58     266.33      19.42      19.18  scan_out[7]
+    fast  scan_ctl       1     279.46     285.47       6.27       6.01  scan_out[15]
 
-Before the fix, run R12's models read 10.1 to 21.9 ps later than the block
-at SS and 4.8 to 9.9 ps at FF on all 40 compared outputs, in proportion to
-the port load (about 2.7 ps/fF at SS and 1.2 ps/fF at FF). The same R12
-database with models written without loads gives the figures above to
-the digit, and R13's layout equals R12's.
+Run R13 (release 1.0.1) gave the same checks with 128 of 128 values within
+tolerance (worst 2.26 ps at SS, 1.88 ps at FF), and so did run R17 (release
+1.1). Against R13 the clock-to-output of the 40 compared outputs is 15 to
+133 ps earlier at SS (101 ps on average) and 1 to 64 ps earlier at FF (45
+ps), with the clock tree of block specification section 6.5.
