@@ -47,7 +47,7 @@ South, east    ``scan_in[0]``, ``scan_out[0]`` and so on to          M5, M7  x =
 
 The pin shapes are 0.200 x 0.024 um on M4, 0.024 x 0.200 um on M5,
 0.200 x 0.032 um on M6 and 0.032 x 0.300 um on M7. The floorplan check of
-run R12 found every port on its edge.
+run R19E found every port on its edge.
 
 3. Port budgets
 ===============
@@ -74,8 +74,8 @@ Every port, shift mode              both       4,000         as above    ``BUFx2
 The core ports keep 544 ps of the 909 ps period inside the block on the west
 and east edges and 409 ps on the north edge, less 27 ps of setup
 uncertainty. The registers on port paths must lie within 45.45 ps (5% of
-the period) of the mean arrival. Run R12 met that at every corner, with
-28.1 ps at SS. In shift mode chain 15 and the AXI ports are timed on
+the period) of the mean arrival. Run R19E meets that at every corner, with
+31.5 ps at SS. In shift mode chain 15 and the AXI ports are timed on
 ``ctl_clk`` and the rest on ``core_clk``.
 
 4. Clocks
@@ -86,21 +86,22 @@ the period) of the mean arrival. Run R12 met that at every corner, with
 
 Both clocks enter on M5 at the middle of the south edge. The memories hang
 on the register tree at the mean arrival of the registers that feed them,
-and ``ctl_clk`` is brought up to the core's mean arrival at SS by buffers at
-its root.
+and ``ctl_clk`` is brought up to the core's mean arrival by buffers at its
+root, matched on placement parasitics. After routing its mean lies 23.7 ps
+after the core's at SS and 8.7 ps after it at FF.
 
-The tree figures of run R12 are given below, from the clock pin to the
-sinks, at the final stage with extracted parasitics.
+The tree figures of run R19E are given below, from the clock pin to the
+sinks, at the final stage with the flow's extracted parasitics.
 
 =======================  ======  =====  ==========  ==========  ==========  ==========
 Sinks                    Corner  Count  Min (ps)    Mean (ps)   Max (ps)    Skew (ps)
 =======================  ======  =====  ==========  ==========  ==========  ==========
-``core_clk`` registers   SS      9,585  353.2       405.4       443.9       90.7
-``core_clk`` registers   FF      9,585  222.2       254.4       282.6       60.4
-``core_clk`` memories    SS      9      311.1       389.8       411.6       100.5
-``core_clk`` memories    FF      9      193.0       240.0       255.7       62.7
-``ctl_clk`` registers    SS      62     413.8       417.1       425.7       11.9
-``ctl_clk`` registers    FF      62     244.0       245.6       246.6       2.6
+``core_clk`` registers   SS      9,618  260.4       293.5       327.9       67.5
+``core_clk`` registers   FF      9,618  173.4       197.3       224.0       50.6
+``core_clk`` memories    SS      9      240.6       278.0       314.8       74.1
+``core_clk`` memories    FF      9      153.8       176.9       192.6       38.8
+``ctl_clk`` registers    SS      62     313.5       317.3       328.0       14.6
+``ctl_clk`` registers    FF      62     203.1       206.0       212.3       9.2
 =======================  ======  =====  ==========  ==========  ==========  ==========
 
 4.2 What the chip's tree must match
@@ -108,8 +109,8 @@ Sinks                    Corner  Count  Min (ps)    Mean (ps)   Max (ps)    Skew
 
 Because the budgets refer to the block's mean register arrival, the chip's
 tree must reach the block's clock pins earlier than the neighbouring
-registers by the block's insertion delay. In run R12 that is 405 ps at SS
-and 254 ps at FF for ``core_clk``, and 417 ps at SS and 246 ps at FF for
+registers by the block's insertion delay. In run R19E that is 294 ps at SS
+and 197 ps at FF for ``core_clk``, and 317 ps at SS and 206 ps at FF for
 ``ctl_clk``. Any difference that the chip leaves between the neighbours'
 clock and the block's mean arrival is taken from the port budgets of
 section 3. The figures assume a ``BUFx8_ASAP7_75t_R`` driving each clock
@@ -172,14 +173,14 @@ must be used as follows.
 
 The block has 16 scan chains, none crossing a clock domain and none longer
 than 700 flip-flops. The chains are listed below with the lengths of run
-R12, whose scan checks counted 9,641 scan flip-flops with the longest chain
-at 639, and 298 clock-gate test enables driven by ``scan_en``.
+R19E, whose scan checks counted 9,674 scan flip-flops with the longest chain
+at 672, and 299 clock-gate test enables driven by ``scan_en``.
 
 =========  ========  ==============  ================================================
 Chains     Clock     Length          Start and end
 =========  ========  ==============  ================================================
-0 to 14    core_clk  638 or 639      ``scan_in[N]`` and ``scan_out[N]`` on the south
-                                     edge, each through a port buffer
+0 to 14    core_clk  638 or 639,     ``scan_in[N]`` and ``scan_out[N]`` on the south
+                     chain 7 672     edge, each through a port buffer
 15         ctl_clk   59              ``scan_in[15]`` and ``scan_out[15]``, likewise
 =========  ========  ==============  ================================================
 
@@ -191,7 +192,7 @@ is written beside the flow results and is not one of the hand-off views.
 In shift mode ``scan_en`` is 1, both clocks run at 100 MHz and every port
 has a 4 ns budget of the 10 ns period. ``scan_en`` also opens every clock
 gate through its test enable. In functional mode ``scan_en`` must be held at
-0, since the flow cuts its setup paths and sign-off holds it low. Run R12's
+0, since the flow cuts its setup paths and sign-off holds it low. Run R19E's
 shift simulation of the final netlist, with each clock run alone and the
 resets inactive, shifted a pattern through all 16 chains.
 
@@ -218,7 +219,7 @@ current flow is listed below. Each strap layer alternates ``VDD`` and
 ``VSS``, and the pitch is that of one net. The M5 pitch was halved from 5.4
 to 2.7 um after run R9 (commit a7d07fa), and the M9 straps went from 1.6 um
 at 10.8 um to 2.0 um at 7.2 um after run R10 (commit f7f16b7), so that at
-least two straps of each rail pass under every pad. Runs R11 and R12 used
+least two straps of each rail pass under every pad. Runs R11 to R19E used
 this grid.
 
 =====  ===========  ============  ============  =========  ==========================
@@ -233,7 +234,7 @@ M8     East-west    1.600         10.8          3.800      Via stacks from M5, 8
 M9     North-south  2.000         7.2           1.600      Supply pins, to M8
 =====  ===========  ============  ============  =========  ==========================
 
-The LEF of run R12 carries 14 ``VDD`` and 15 ``VSS`` pin shapes on M9.
+The LEF of run R19E carries 14 ``VDD`` and 15 ``VSS`` pin shapes on M9.
 
 8.2 Feed points and IR drop
 ---------------------------
@@ -263,11 +264,10 @@ for chip metal between a bump and the block's M9. A chip whose bumps do not
 land on these points must analyse the block's grid again with its own feed
 points.
 
-Run R12, with the workload's activity at the typical corner, gave 1.70%
-(11.9 mV) on ``VDD`` at bank 1 of slice 2 and 1.33% (9.3 mV) on ``VSS`` at
-bank 0 of slice 3, the same figures as run R11. The block therefore uses
-57% of its share on ``VDD`` and 44% on ``VSS``, and 1.30 points (9.1 mV) of
-``VDD`` drop are left. On the
+Run R19E, with the workload's activity at the typical corner, gave 1.71%
+(12.0 mV) on ``VDD`` at bank 1 of slice 2 and 1.34% (9.4 mV) on ``VSS`` at
+bank 0 of slice 3. The block therefore uses 57% of its share on ``VDD`` and
+45% on ``VSS``, and 1.29 points (9.0 mV) of ``VDD`` drop are left. On the
 earlier grids run R9 gave 3.63% and run R10 3.04% on ``VDD``, both at bank 0
 of slice 3.
 
@@ -279,23 +279,26 @@ The power figures are listed below at the typical corner.
 =================  ============  ==========================================================
 Condition          Power         Run and conditions
 =================  ============  ==========================================================
-Full load          64.09 mW      R12 sign-off, final netlist with extracted parasitics,
-                                 workload activity. The macros draw 48.95 mW of it
-Full load, cells   17.41 mW      R12 idle-power check, same netlist and parasitics,
-                                 workload window 262.2 to 9,955.8 ns, macros left out
-Idle, cells        2.31 mW       R12 idle-power check, idle window 10,009.5 to
-                                 11,827.5 ns, 13.28% of full load (limit 15%)
+Full load          64.54 mW      R19E sign-off, final netlist with extracted parasitics,
+                                 workload activity. The macros draw 48.94 mW of it and
+                                 the clock network 8.35 mW
+Full load, cells   16.19 mW      R19E idle-power check, flow's parasitics, workload
+                                 window 262.2 to 9,955.8 ns, macros left out
+Idle, cells        0.86 mW       R19E idle-power check, idle window 10,009.5 to
+                                 11,827.5 ns, 5.30% of full load (limit 15%)
 =================  ============  ==========================================================
 
-Runs R9 and R10 did not measure idle power on the routed block, because the
-static timer crashed with parasitics loaded. Runs R11 and R12 ran the check
-as changed in commit 2f636a0, R11 gave 13.29% and R12 13.28%.
+The full-load power misses the goal of release 1.2 (64.08 mW) by 0.46 mW.
+Release 1.1 drew 64.11 mW at full load and 13.30% of it when idle; the
+core tree of release 1.2 gates more of the clock network when the block is
+idle.
 
 9. Hand-off views
 =================
 
-``make views`` builds the views below from the routed block, and run R13
-built them in its sign-off run. Each Liberty view is written by its own run
+``make views`` builds the views below from the routed block, and ``make
+eco-views`` from the revision 2 block, which is the block delivered. Run
+R19E built them with ``make eco-views``. Each Liberty view is written by its own run
 of the timer with one corner loaded, from the block's constraints without
 the port drivers and loads. A view written with several corners loaded
 carries the slow clock-to-output at the fast corner, and a driver at a
@@ -308,16 +311,15 @@ the chip's timer adds the load that it puts on the pin.
 
 ``make views-readback`` reads the views back and compares them with the
 routed database and with the block's own timing, and ``make signoff`` runs
-it after the sign-off. The table gives what each view was checked with in
-run R13 (runs/views_readback.rst).
+it after the sign-off. The table gives what each view of run R19E was
+checked with (runs/views_readback.rst).
 
 ======================  ==============================================  ============================================================
 File                    Content                                         Checked with
 ======================  ==============================================  ============================================================
-``sge.gds``             Layout. The kit has no layout of either macro,  R13 sign-off DRC, passed on the 40 of 198 windows that its
-                        so their cells are empty and must be filled     draw ran, and on four further draws (runs/runs.rst section
-                        from the memory release                         12.3). Read-back: top cell ``sge``, extent equal to the die,
-                                                                        99,355 instances and the 9 memories placed as in the
+``sge.gds``             Layout. The kit has no layout of either macro,  R19E sign-off DRC, passed on the 40 of 198 windows that its
+                        so their cells are empty and must be filled     draw ran. Read-back: top cell ``sge``, extent equal to the
+                        from the memory release                         die, 99,145 instances and the 9 memories placed as in the
                                                                         database
 ``sge.lef``             Abstract, pins on their edges, occupied         Read-back: size equal to the die, 1,672 signal pins with no
                         layers blocked                                  difference, every supply shape on its M9 strap, blockages
@@ -326,11 +328,11 @@ File                    Content                                         Checked 
                                                                         conditions of the corner. Port timing against the block:
                                                                         every setup, hold and clock-to-output value agrees
 ``sge_fast.lib``        Timing model at FF                              As above
-``sge.v``               Final netlist, scan chains stitched             R13 shift simulation of all 16 chains on this file. R13
-                                                                        sign-off equivalence to the RTL and gate-level simulation
-                                                                        on the final netlist. Read-back: links at SS and FF, 9,641
-                                                                        scan flip-flops in 16 chains
-``sge.spef``            Parasitics of the routed block                  R13 waiter-path and idle-power checks, which read it.
+``sge.v``               Final netlist, scan chains stitched             R19E shift simulation of all 16 chains on this file. R19E
+                                                                        sign-off equivalence to the patched RTL and gate-level
+                                                                        simulation on the final netlist. Read-back: links at SS
+                                                                        and FF, 9,674 scan flip-flops in 16 chains
+``sge.spef``            Parasitics of the routed block                  R19E waiter-path and idle-power checks, which read it.
                                                                         Read-back: every loaded driver annotated at SS and FF.
                                                                         Sign-off extracts its own parasitics
 ``sge_func.sdc``        Functional-mode constraints as the flow wrote   Read-back at SS and FF with the netlist and SPEF, no unknown
@@ -347,9 +349,9 @@ interfaces and compares 128 values at SS and FF (setup and hold of each
 input, the clock-to-output of each output) with a tolerance of 3.0 ps or
 1%. Both sessions apply the same constraints, with ideal launch at the
 ports, propagated clocks, no uncertainty or derate, and the loads of
-section 3 on the outputs. In run R13 all 128 values agree. The 88 input
-values are equal, and the models' clock-to-output lies at most 2.26 ps
-before the block's at SS and 1.88 ps at FF. The model is the earlier
+section 3 on the outputs. In run R19E all 128 values agree. The 88 input
+values are equal, and the models' clock-to-output lies at most 2.93 ps
+before the block's at SS and 2.41 ps at FF. The model is the earlier
 because it leaves out the resistance of the wire between the output
 buffer and the pin, in front of the load.
 
@@ -361,7 +363,7 @@ timer uses it for both setup and hold at the receiving side. The block can
 drive an output earlier than that, since the early path through the clock
 tree and the output logic is faster. The read-back times every output of
 each interface with a path in both views. The table below gives the
-figures of run R13 at FF, in ps, with the loads of section 3. Spread is
+figures of run R19E at FF, in ps, with the loads of section 3. Spread is
 the largest difference between the block's late and early time at one
 output, and ahead is the most by which the block's early time lies before
 the model's value at one output.
@@ -369,12 +371,12 @@ the model's value at one output.
 ===========  =======  =================  =================  ========  ========
 Interface    Outputs  Block, early min   Model min          Spread    Ahead
 ===========  =======  =================  =================  ========  ========
-Stream       16       317.73             326.26             11.36     10.85
-Vector       42       310.19             321.67             22.69     20.72
-Product      196      292.84             307.24             16.90     15.47
-AXI          39       295.78             303.99             9.34      9.00
-Scan, core   15       290.22             305.79             21.55     21.32
-Scan, ctl    1        310.24             316.02             6.07      5.78
+Stream       16       262.96             271.52             9.49      8.75
+Vector       42       251.82             260.66             20.24     17.88
+Product      196      248.97             259.93             13.41     13.17
+AXI          39       256.29             262.57             8.05      7.59
+Scan, core   15       255.58             266.33             19.42     19.18
+Scan, ctl    1        279.46             285.47             6.27      6.01
 ===========  =======  =================  =================  ========  ========
 
 The ahead figure is larger than the read-back's tolerance at every
@@ -382,73 +384,71 @@ interface. For hold at the receiving side, the integrator must therefore
 take each output's clock-to-output at FF as the FF model's value less the
 ahead figure of its interface, for example as a hold margin of that size
 on the paths that start at these pins, or time the receiving side against
-the block's netlist and SPEF. At SS the ahead figures are 11.84 to
-46.37 ps, and the same rule applies where the chip checks hold at SS.
+the block's netlist and SPEF. At SS the ahead figures are 12.47 to
+38.73 ps, and the same rule applies where the chip checks hold at SS.
 Setup at the receiving side can use the models as they are, since they
-are within 2.26 ps of the block (section 9.1).
+are within 2.93 ps of the block (section 9.1).
 
 10. Known limits and open items
 ===============================
 
 The design has two known limits.
 
-* The first-product latency is 8 cycles (R12 and R13 bench), at its limit
-  with no margin.
+* The first-product latency is 8 cycles (R19 and R19E bench), at its
+  limit with no margin.
 * With 3 slices, which the requirements accept, the reference model sustains
   only 992 nonzeros per 1000 cycles on the workload's long columns, because
   all 128 tags come into use. The block is therefore built with 4 slices,
   which sustain 1000.
 
-Run R13 (commit 2a4d44e, release 1.0.1) signed the block off, with all 28
-applicable checks passed, and repeated every figure of run R12 (commit
-c3e639a, release 1.0) to the digit. Setup is met by 1.9 ps at SS, at the
-enable of a fine clock gate in the response unit, and hold by 4.1 ps at
-FF, from ``scan_in[12]``. No pin exceeds the 320 ps slew limit (worst
-282.2 ps at SS). Run R11 had failed only that electrical check, with 1,755
-pins over at SS on the branches of ``scan_en`` that fanout repair at
-global route had split, and R12 added a second slew repair after global
-route for it. The 3-slice rate is held in the sign-off pending list. The
-models' clock-to-output, late in releases up to 1.0, agrees with the block
-from 1.0.1 on, and the early clock-to-output of section 9.2 must be
-allowed for at the receiving side.
+The block of runs R19 (base) and R19E (revision 2) is not signed off. It
+meets every limit, and both sign-off runs are open only on two goals of
+release 1.2: the ``core_clk`` register skew, 67.5 ps at SS against 50 ps,
+and the power at TT, 64.54 mW against 64.08 mW. No release of it has been
+declared. In R19E setup is met by 25.4 ps at SS, at the chip enable of
+bank 0 of slice 0, and hold by 0.35 ps at FF, at the address pin of bank 1
+of slice 0. No pin exceeds the 320 ps slew limit (worst 294.5 ps at SS).
+The 3-slice rate and the two goals are held in the sign-off pending list.
+The early clock-to-output of section 9.2 must be allowed for at the
+receiving side.
 
 The setup and hold margins above are estimates. Both memory views hold
 only the typical corner (0.7 V, 25 C), and the constraints derate the
 memories' cell delays by 0.90 early and 1.10 late at SS and FF and use
 their setup and hold checks at the typical values, while the kit's cells
 change by x1.43 from TT to SS and x0.75 to FF. The worst paths that start or
-end at a memory are listed below for the mended block of run R19 (base,
-flow extraction, ``make check-memory-paths``), as constrained and with the
-memories' delays and checks scaled like the kit's BUFx2.
+end at a memory are listed below for run R19E (flow extraction, ``make
+check-memory-paths``), as constrained and with the memories' delays and
+checks scaled like the kit's BUFx2.
 
 =============  =====  ========  ==============  ========  ==============
 Paths          Check  SS (ps)   SS kit-scaled   FF (ps)   FF kit-scaled
 =============  =====  ========  ==============  ========  ==============
-From a memory  Setup  +35.4     -51.4           +330.8    +399.2
+From a memory  Setup  +35.3     -51.5           +330.7    +399.1
 From a memory  Hold   +129.9    +229.2          +135.7    +94.5
-Into a memory  Setup  +31.7     +6.8            +353.4    +364.1
-Into a memory  Hold   +31.7     +14.0           +0.5      +14.9
+Into a memory  Setup  +25.4     +0.5            +353.2    +363.9
+Into a memory  Hold   +31.7     +14.0           +0.4      +14.8
 =============  =====  ========  ==============  ========  ==============
 
-The worst hold path of R19 at FF ends at a waiter bank's address pin, so
-that margin rests on the memory view's typical hold check. Releases 1.0.1
-and 1.1 were not measured so.
+The block's worst hold path at FF ends at a waiter bank's address pin, so
+that margin rests on the memory view's typical hold check, and a bank read
+at SS that slowed like the kit's cells would miss setup into the
+multiplier.
 
-The hold margin inside the block is small: 4.1 ps at FF in release 1.0.1
-and 4.2 ps in revision 2, both from sign-off, which times the block alone
-with its own extraction. Chip-level timing with the block flat (its
-netlist and SPEF under the chip's clock tree and extraction) can read
-these paths differently; this was not run here. The integrator should
-include the block's internal hold paths at FF in the chip's flat timing
-rather than rely on the block's figure alone.
+The hold margin inside the block is small, 0.35 ps at FF from sign-off,
+which times the block alone with its own extraction. Chip-level timing with
+the block flat (its netlist and SPEF under the chip's clock tree and
+extraction) can read these paths differently; this was not run here. The
+integrator should include the block's internal hold paths at FF in the
+chip's flat timing rather than rely on the block's figure alone.
 
-11. Revision 2 (release 1.1)
-============================
+11. Revision 2
+==============
 
-Revision 2 is a functional change made on the routed block of release 1.0.1
-(block specification, section 10). For the integrator it changes the
-following; everything else, the ports, pins, outline, supply grid, clocks,
-resets and port budgets included, is that of release 1.0.1.
+Revision 2 is a functional change made on the routed base block (block
+specification, section 10). For the integrator it changes the following;
+everything else, the ports, pins, outline, supply grid, clocks, resets and
+port budgets included, is that of the base block.
 
 =======================  ======================================================
 Item                     Revision 2
@@ -460,44 +460,21 @@ Register map             ``TAG_STALL_COUNT`` at 0x028: read-only, reset 0 by
                          0x028 answer ``OKAY``, a write is ignored; 0x02C and
                          other unmapped addresses still answer ``SLVERR``
 ``ID``                   0x53474502; bits [7:0] give the revision (1 for
-                         releases 1.0 and 1.0.1, 2 now)
+                         the base, 2 for revision 2)
 Software                 Read ``ID`` first: a driver that reads
                          ``TAG_STALL_COUNT`` on revision 1 gets ``SLVERR``
 Scan                     33 more scan flip-flops (the event register and the
                          counter), one group in chain 7, which grows from 639
                          to 672 flip-flops; one more clock-gate test enable on
                          ``scan_en``. Chains 0 to 6 and 8 to 15 are unchanged
-Layout                   Release 1.0.1's cells keep their places; the new cells
-                         sit in free sites, and only nets whose pins changed,
-                         with a few neighbours, are routed again
-Hand-off views           All re-issued from the revision 2 database (``make
+Layout                   The base block's cells keep their places; the new
+                         cells sit in free sites, and only nets whose pins
+                         changed, with a few neighbours, are routed again
+Hand-off views           All issued from the revision 2 database (``make
                          eco-views``), checked as in section 9
 =======================  ======================================================
 
-Run R14E built the views of revision 2 and read them back with no failure:
-the LEF's 1,672 signal pins equal the database's, the GDS holds 99,646
-instances with the 9 memories in place, the netlist links at SS and FF
-with 9,674 scan flip-flops in 16 chains, every loaded driver is annotated
-by the SPEF, and all 128 port timing values of section 9.1 agree within
-3 ps or 1%. The ports and their budgets are those of release 1.0.1. Run
-R17 (commit 6b02f7c) built the views again, and its read-back passed the
-same checks with the same counts; its worst port timing differences were
-2.26 ps at SS and 1.88 ps at FF.
-
-The early clock-to-output of revision 2, measured as in section 9.2 by
-run R17's read-back at FF with the loads of section 3, in ps:
-
-===========  =======  =================  =================  ========  ========
-Interface    Outputs  Block, early min   Model min          Spread    Ahead
-===========  =======  =================  =================  ========  ========
-Stream       16       318.06             326.59             11.80     10.94
-Vector       42       310.24             321.70             22.67     20.71
-Product      196      292.90             307.30             16.90     15.47
-AXI          39       297.39             305.39             9.18      8.83
-Scan, core   15       290.28             305.85             21.62     21.40
-Scan, ctl    1        311.62             317.21             5.88      5.59
-===========  =======  =================  =================  ========  ========
-
-Against release 1.0.1 the ahead figures at FF changed by -0.19 to
-+0.09 ps, and at SS they are 11.76 to 46.37 ps. The rule of section 9.2
-stands for revision 2, with these figures in place of that section's.
+Releases 1.1 and earlier carry the old reset synchronizer, whose port
+handshakes can leave reset for one cycle inside a reset pulse that one
+edge samples (interface specification, section 5.1). Their figures are in
+the run records.

@@ -77,7 +77,9 @@ port of the trace that the model wrote with the RTL in each of its 12,979
 cycles, and the match was exact. The same run gave 1000 nonzeros per 1000
 cycles and a first-product latency of 8 cycles (test ``latency``), and its
 gate-level simulation passed every test on the final netlist. Runs B5 and
-B7 gave the same figures on the frozen RTL.
+B7 gave the same figures on the frozen RTL, and the sign-off runs of R19
+and R19E on the mended RTL (12,979 cycles, 1000 nonzeros per 1000 cycles,
+latency 8, gate-level simulation passed on both final netlists).
 
 4. Waiter path
 ==============
@@ -91,22 +93,22 @@ The macro views are typical-only, so the SDC derates the macro delays by
 10% (218 ps access becomes about 240 ps late). Every figure below is
 therefore an estimate until slow-corner macro views are available.
 
-The slack of run R12 (commit c3e639a) for each slice and bank is given
-below, timed on the routed block with extracted parasitics. The arrival is
-that of the slice's worst bank at the next-link register.
+The slack of run R19E (revision 2 on the mended base) for each slice and
+bank is given below, timed on the routed block with the flow's extracted
+parasitics. The arrival is that of the slice's worst bank at the next-link
+register.
 
 =====  ==============  ==============  ==============  ==============
 Slice  Bank 0 (ps)     Bank 1 (ps)     Worst (ps)      Arrival (ps)
 =====  ==============  ==============  ==============  ==============
-0      444.7           483.5           444.7           779.6
-1      464.4           486.0           464.4           734.8
-2      557.8           447.8           447.8           748.8
-3      396.3           423.1           396.3           789.0
+0      499.9           500.9           499.9           612.2
+1      477.9           517.4           477.9           632.4
+2      539.7           560.6           539.7           591.7
+3      457.2           483.9           457.2           641.7
 =====  ==============  ==============  ==============  ==============
 
-The worst slack, 396.3 ps at bank 0 of slice 3, leaves 44% of the period.
-On the revision 2 database of run R14E, which left every waiter-path cell
-and wire of release 1.0.1 in place, the same check gives 396.0 ps worst
-(0.3 ps less; where the difference comes from was not traced).
-Earlier routed runs gave 429.9 ps (R9), 394.3 ps (R10) and 396.5 ps (R11)
-at the same corner, and the check passed in every slice of every run on record.
+The worst slack, 457.2 ps at bank 0 of slice 3, leaves 50% of the period.
+The base block of run R19 gives 457.3 ps worst. Release 1.1 gave 396.3 ps
+(R12 to R17, base) and 396.0 ps (revision 2), with another clock tree and
+placement; which of the two gives the 61 ps was not traced. The check
+passed in every slice of every run on record.

@@ -17,8 +17,8 @@ to four row-accumulator outputs. The sustained rate is one nonzero per cycle
 of the 1.1 GHz core clock.
 
 The block is one flat partition (level and top module ``sge``) in ASAP7. It
-holds nine SRAM macros and, in run R12, 39,279 cells after synthesis and
-50,931 standard cells after routing. Its ports, registers
+holds nine SRAM macros and, in run R19, 39,235 cells after synthesis and
+49,508 standard cells after routing. Its ports, registers
 and their behaviour are given in the interface specification (document
 "Gilleleje-SGE interface specification"). This document gives the
 organisation, the pipeline rules that fix the cycle timing, the memories, the
@@ -498,9 +498,9 @@ the output mux in the read cycle. The path from ``rd_out`` through that mux
 to the next-link register is the measured path of the release. Its budget is
 the 909 ps period less 27 ps of uncertainty, 882 ps, against about 240 ps of
 macro access (218 ps in the typical-only view, derated by 10%) and about
-100 ps of mux, wire and setup as planned. The waiter-path check of run R12
-measured 396.3 ps of slack in the worst slice at SS on the routed block with
-extracted parasitics, so 44% of the period is left. The figure is an estimate
+100 ps of mux, wire and setup as planned. The waiter-path check of run R19E
+measured 457.2 ps of slack in the worst slice at SS on the routed block with
+extracted parasitics, so 50% of the period is left. The figure is an estimate
 while the macro views are typical-only. The kit provides no behavioural model
 that fits either macro, so the project keeps its own.
 
@@ -612,19 +612,26 @@ No root gate was split. After the tree every gate enable kept at least
 a gate would run its own subtree in idle. The limits of the tree, for the
 ``core_clk`` registers at SS on the final, extracted database, are a skew
 of at most 50 ps and a mean insertion of at most 330 ps. They are checked by
-``make check-clock`` on both levels. The figures of release 1.1 (runs R12 to
-R17) are given below for comparison.
+``make check-clock`` on both levels. The figures of run R19E, on the final
+database with the flow's extraction, are given below beside those of
+release 1.1 (runs R12 to R17). The skew misses its limit, and the register
+arrivals at the ends of the range (the early registers of slice 0 and the
+latest register) lie far from any other tree net.
 
-===================  ======  ==============  ==============
-Sinks                Corner  1.1 mean (ps)   1.1 skew (ps)
-===================  ======  ==============  ==============
-core_clk registers   SS      405.4           90.7
-core_clk registers   FF      254.4           60.4
-core_clk memories    SS      389.8           100.5
-core_clk memories    FF      240.0           62.7
-ctl_clk registers    SS      417.1           11.9
-ctl_clk registers    FF      245.6           2.6
-===================  ======  ==============  ==============
+===================  ======  ==============  ==============  ==============  ==============
+Sinks                Corner  R19E mean (ps)  R19E skew (ps)  1.1 mean (ps)   1.1 skew (ps)
+===================  ======  ==============  ==============  ==============  ==============
+core_clk registers   SS      293.5           67.5            405.4           90.7
+core_clk registers   FF      197.3           50.6            254.4           60.4
+core_clk memories    SS      278.0           74.1            389.8           100.5
+core_clk memories    FF      176.9           38.8            240.0           62.7
+ctl_clk registers    SS      317.3           14.6            417.1           11.9
+ctl_clk registers    FF      206.0           9.2             245.6           2.6
+===================  ======  ==============  ==============  ==============  ==============
+
+The ``ctl_clk`` root buffers match the two means on placement parasitics.
+After routing the ``ctl_clk`` mean lies 23.7 ps after the core's at SS, which
+the paths between the domains absorb (sign-off, R19E).
 
 The margins follow from these figures and from the sign-off checks.
 
@@ -646,7 +653,7 @@ The outline is 106.704 x 170.64 um (18,208 um2, 1.60:1, long north to
 south). It was sized at RTL freeze so that the synthesized netlist, with its
 flip-flops counted at the size of their scan twins, fills 54% of the core at
 the floorplan, and the flow now sets it as fixed so that a later netlist
-cannot move the floorplan. Runs R7 and R9 to R12 used this outline. The
+cannot move the floorplan. Runs R7 and R9 to R19 used this outline. The
 sizes are derived below.
 
 =====================  =====================  ==================================================
@@ -661,7 +668,7 @@ Core                   104.544 x 168.48 um    Die less 1.08 um (four rows) on ea
                                               keeps the grid's rails and via stacks clear of the
                                               edge pins. 624 rows of 1,936 sites, 17,613.6 um2
 Starting utilization   54%                    9,511 um2 of cells and macros at the floorplan
-Final utilization      63.1%                  50,931 standard cells after routing (run R12)
+Final utilization      61.5%                  49,508 standard cells after routing (run R19)
 =====================  =====================  ==================================================
 
 7.2 Macros
@@ -694,7 +701,7 @@ and 36.192 um. Because each bank is snapped up to the track grid,
 neighbouring banks are 3.984 um apart, 16 nm less than two halos, and the
 columns are 4.016 um apart. Measured from the halos, the core left free
 around the columns is 57.7 um wide to the west, 33.1 um to the south,
-33.0 um to the north and 5.4 um to the east. The floorplan check of run R12
+33.0 um to the north and 5.4 um to the east. The floorplan check of run R19E
 passed on the bank columns, the tag table, the halos and the blockages.
 
 7.3 Pins
@@ -721,7 +728,7 @@ The M5 pitch was halved from 5.4 to 2.7 um after run R9 (commit a7d07fa),
 which doubles the M5 share from 4.4% to 8.9%. The M9 straps went from
 1.6 um at 10.8 um to 2.0 um at 7.2 um after run R10 (commit f7f16b7), which
 raises the M9 share from 29.6% to 55.6% and puts at least two straps of
-each rail under every pad. Runs R11 and R12 used this grid.
+each rail under every pad. Runs R11 to R19E used this grid.
 
 =====  ==========  ==========  ==========  ============  ==============================================
 Layer  Width (um)  Pitch (um)  Gap (um)    Layer share   Connection
@@ -738,15 +745,16 @@ M6 and M8 both run east to west and M7 carries no straps, so M8 is reached
 by via stacks from M5. Their cuts are spread to a pitch of 0.078 um for the
 V6 to V8 spacing rules, and each stack is held to 8 rows. Its M6 and M7 pads
 are then 0.600 um tall against the 0.640 um limit on the height of an M6
-shape (M6.W.2), which run R7 broke with 20 and 21 rows. Runs R8 to R12
-left no marker of the judged DRC rules on the windows checked.
+shape (M6.W.2), which run R7 broke with 20 and 21 rows. Every run from R8
+to R19E that reached the DRC check left no marker of the judged rules on
+the windows checked.
 
 The static drop is held to 3% per rail, 21 mV at the typical 0.7 V, from the
 36 ``VDD`` and 72 ``VSS`` feed points given in the integration notes. Run
-R12 gave 1.70% (11.9 mV) on VDD at bank 1 of slice 2 and 1.33% (9.3 mV) on
-VSS at bank 0 of slice 3, with the workload's activity and 64.09 mW in all,
-as did run R11.
-VDD keeps 1.30 points (9.1 mV) of margin and VSS 1.67 points (11.7 mV).
+R19E gave 1.71% (12.0 mV) on VDD at bank 1 of slice 2 and 1.34% (9.4 mV) on
+VSS at bank 0 of slice 3, with the workload's activity and 64.54 mW in all
+(release 1.1: 1.70% and 1.33%).
+VDD keeps 1.29 points (9.0 mV) of margin and VSS 1.66 points (11.6 mV).
 On the earlier grids VDD missed the limit, with 3.63% in run R9 (M5 at
 5.4 um) and 3.04% in run R10 (M5 at 2.7 um, M9 at 10.8 um), both at bank 0
 of slice 3.
@@ -792,10 +800,11 @@ stayed as they were (run B7).
 Release 1.1 is revision 2 of the block. It adds the tag-stall counter
 ``TAG_STALL_COUNT`` at 0x028 and sets the revision field of ``ID`` to 2, as
 given in the interface specification, sections 4 and 4.1. The change is
-made as a functional ECO on the routed database of release 1.0.1 (run R13,
-commit 2a4d44e). The floorplan, the macros, the grid and every existing cell
-stay in place, and ``rtl/``, ``macros/``, ``constraints/`` and ``flow/``
-stay as they were frozen.
+made as a functional ECO on the routed database of the base block (run R19
+for the mended design; release 1.1 applied it to run R13 of release
+1.0.1). The floorplan, the macros, the grid and every existing cell stay in
+place, and ``rtl/``, ``macros/``, ``constraints/`` and ``flow/`` stay as
+they are for the base.
 
 The root of the merge tree waits for one of three things: a free tag, waiter
 entries in the due slice, or room for a vector request. Revision 1 counts
