@@ -144,8 +144,8 @@ cases, the Vt count, the waiter-path check and the memory-path report with
 its failure case. For revision 2 it also runs
 the lock, design, bench, coverage and mutant checks of `sge_eco` on the
 patched copy of the sources, the tag-stall case check and the bench's exit
-status on a failing case. Clean-clone runs of ec52718 and ed970ee with an empty HOME
-passed in 22 and 24 min beside runs R18 and R19.
+status on a failing case. A clean clone of 72b74a0 with an empty HOME
+passed in 21 min, beside run R20.
 
 `make signoff` builds both levels from empty build folders. It builds the
 base block to GDS (`make final`) and then runs two parts side by side: `signoff run signoff/sge.toml` with the project's own checks on that
