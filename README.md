@@ -64,7 +64,9 @@ flow/clock_trim.tcl, which the flow of commits cf9f4a3 to ec52718 runs.
 
 Open, besides the two goals: the `make signoff` run from a clean checkout
 that signs a release off has not been made for this design, so R19 and R19E
-are not a release. Hold is met by 0.35 ps at FF on a waiter bank's address
+are not a release. Run R20, `make final NUM_CORES=12` from a clean clone of
+921c4bc, rebuilt R19's final DEF and netlist byte for byte (runs/runs.rst,
+section 14.4). Hold is met by 0.35 ps at FF on a waiter bank's address
 pin, and setup by 25.4 ps at SS (goal 20 ps). The first-product latency of
 8 cycles meets its limit with no margin, and with 3 slices (accepted by the
 requirements) the reference model sustains only 992 nonzeros per 1000
